@@ -1,0 +1,456 @@
+.. ===========================================================================
+.. specification.rst : block specification of snowdrop-sbfd
+.. ===========================================================================
+
+============================
+snowdrop-sbfd specification
+============================
+
+1 Design
+========
+
+snowdrop-sbfd is the seamless BFD (SBFD) reflector and initiator engine of a
+segment-routing router. It runs at 1.35 GHz on ASAP7. Eight identical slices
+each sit in line with one of the chip's eight ingress pipes. Each slice takes
+one 416-bit header vector per cycle and returns it exactly 10 cycles later,
+reflected if it is an SBFD request to one of this engine's reflector
+discriminators, and otherwise unchanged. Each slice also acts as initiator for
+its sessions. It issues probe descriptors to the packet generator, checks the
+replies against the probes, keeps each session's status and reports round-trip
+times and state changes. A band of shared logic at the north edge merges the
+slices' descriptors and reports, holds the AXI4-Lite register port and brings
+the time of day into the core clock domain.
+
+The design is built in two levels, given in the following table. A slice is
+hardened once and placed eight times. The slice number reaches each copy on
+the tie-off input ``slice_id``.
+
+=========== ============= ============================================ ====== ============================
+Level       Module        Contents                                     Copies SRAMs
+=========== ============= ============================================ ====== ============================
+slice       ``sbfd_slice`` header pipeline, classifier, reflector,      8      8 x ``fakeram_256x64``
+                          reply matcher, session status, sweep and
+                          transmit, slice registers
+top         ``sbfd_top``  band (``sbfd_band``), port buffers, channel  1      none of its own
+                          repeaters, the eight slices
+=========== ============= ============================================ ====== ============================
+
+Ports, links, registers and the outcome of requests that meet are given in
+the snowdrop-sbfd interface document, which is part of this specification.
+
+1.1 Sizes
+---------
+
+The main sizes are given in the following table.
+
+============================== =========================================
+Item                           Value
+============================== =========================================
+sessions per slice             1,024 (``SESSIONS``), 8,192 in the block
+status                         3 bits a session, in flip-flops
+session record                 128 bits: context 64, transmit record 64
+SRAMs per slice                8 x 256 x 64, 4 banks by 2 columns
+check queue                    4 entries for each bank
+write buffer                   2 entries for each bank
+descriptor FIFO, slice         4 descriptors
+report FIFO, slice             8 reports
+report FIFO, band              32 reports
+reflector table                16 entries
+header latency                 10 cycles
+sweep pass                     2 x ``SESSIONS`` cycles (2,048)
+============================== =========================================
+
+2 Clocks, resets and modes
+==========================
+
+2.1 Clocks
+----------
+
+``core_clk`` (740.7 ps) clocks the slices and the band's core logic.
+``axi_clk`` (1,481.4 ps) is made outside the block from ``core_clk`` by
+division by two, with rising edges aligned, and is timed as synchronous to it.
+``tod_clk`` (3,200 ps) is asynchronous to both. Only the time-of-day capture
+and its crossing run on ``tod_clk``.
+
+2.2 Modes
+---------
+
+In the functional mode ``func`` the clocks run as above, and ``scan_en`` and
+``test_mode`` are 0. In the shift mode ``shift`` every clock port carries the
+200 MHz shift clock (5 ns), and ``scan_en`` and ``test_mode`` are 1. No chain
+crosses a clock domain. Clock gates are integrated clock gate cells behind the
+wrapper ``sbfd_clock_gate``, with their test enable driven by ``test_mode``.
+
+2.3 Cycle count of a slice
+--------------------------
+
+A slice registers ``rst_n`` on arrival. Cycle 0 of a slice is the first cycle
+in which that register holds 1, which is the cycle after the first one in
+which ``rst_n`` is 1. The slice's cycle count n advances by one each cycle
+from there. The bank schedule and the sweep follow n.
+
+3 Header pipeline
+=================
+
+A header applied to ``hdr_in_*`` in cycle m appears on ``hdr_out_*`` in cycle
+m + 10. Stage 1 is the input register and stage 10 the output register, so
+the header is in stage k during cycle m + k. The pipeline never stalls. Only
+the ``valid`` bit is reset. If ``rst_n`` is 0 in any cycle from m - 1 to
+m + 8, the header leaves with ``valid`` 0. The receive time of a header is the
+value of ``time_now`` at the slice's port in cycle m.
+
+A header is classified from stage 1, and the result is held in stage 2 and
+beyond. A reflected header is changed as stage 3 is loaded. The other stages
+only carry the header.
+
+4 Classification and reflection
+===============================
+
+4.1 Requests
+------------
+
+A header is a request to this engine when all of the following hold:
+``valid`` is 1, ``meta[0]`` is 1, ``dst_port`` is 7784, CTRL reflect enable
+is 1, and ``your_disc`` equals the discriminator of a valid entry of the
+slice's reflector table.
+
+A request is reflected. The output header has ``src_addr`` and ``dst_addr``
+swapped, ``src_port`` and ``dst_port`` swapped, ``my_disc`` set to the
+request's ``your_disc`` and ``your_disc`` set to the request's ``my_disc``,
+``state`` set to 3 (Up) and ``stamp`` set to the low 32 bits of the receive
+time. ``valid``, ``meta`` and ``seq`` are unchanged. REFLECTED counts it.
+
+4.2 Replies
+-----------
+
+A header that is not a request is a reply for this slice when all of the
+following hold: ``valid`` is 1, ``meta[0]`` is 1, ``src_port`` is 7784, CTRL
+match enable is 1, ``your_disc[31:13]`` equals DISC_PREFIX, ``your_disc[12:10]``
+equals ``slice_id`` and ``your_disc[9:0]`` is below ``SESSIONS``. The session
+is ``your_disc[9:0]``. A reply passes the pipeline unchanged. REPLIES counts
+it. Replies for other slices are neither checked nor counted.
+
+A reply enters its bank's check queue at the end of cycle m + 1, with its
+session, ``my_disc``, ``seq`` and the low 48 bits of its receive time. The
+bank is ``session[1:0]``. A reply that finds its bank's queue full is counted
+in UNCHECKED and is not checked. Its probe stays outstanding.
+
+5 Reply matcher
+===============
+
+5.1 Issue
+---------
+
+The matcher issues at most one check per cycle, from the head of one bank's
+queue. In cycle I, bank b is eligible when its queue holds an entry at the
+start of I, cycle I + 1 is not bank b's reserved cycle (section 6.2), and no
+configuration access takes bank b in cycle I + 1. Of the eligible banks, the
+one whose head entered its queue first is chosen, and between heads that
+entered in the same cycle, the lower bank.
+
+5.2 Pipeline
+------------
+
+A check issued in cycle I reads both macros of its bank in cycle I + 1 (the
+access cycle). Cycle I + 2 is the read cycle: the macro access, the 4:1 bank
+select and the 32-bit compare of the context's reflector discriminator with
+the reply's ``my_disc``. The write buffer's newest record of the session that
+was in the buffer at the end of cycle I + 1 is used in place of the macro's
+transmit record. In cycle I + 3 the sequence is checked, the round-trip time
+is computed and the check's status operation is written.
+
+5.3 Acceptance
+--------------
+
+A reply is accepted when, in cycle I + 3, all of the following hold: the
+session's status is down or up, the context's reflector discriminator equals
+the reply's ``my_disc``, the transmit record's sequence equals the reply's
+``seq``, the reply's ``seq`` is not 0, and no *configured* operation on the
+session was written in any cycle from I to I + 3. An accepted reply applies
+the operation *reply accepted*, is counted in ACCEPTED and gives a report. A
+reply that is not accepted is counted in REJECTED and changes nothing else.
+
+The round-trip time is the receive time less the transmit stamp, modulo 2^48,
+saturated at 2^32 - 1.
+
+6 Memories
+==========
+
+6.1 Session records
+-------------------
+
+Each slice holds ``SESSIONS`` records of 128 bits in eight macros, four banks
+by two columns, each behind the wrapper ``sbfd_sram_256x64``. The bank is
+``session[1:0]`` and the row ``session[9:2]``. The words are given in the
+following table.
+
+======== ======== ===== ================================================
+Column   Bits     Width Field
+======== ======== ===== ================================================
+0        63:32    32    reflector discriminator
+0        31:16    16    segment list index
+0        15:8     8     detect multiplier, 1 to 5
+0        7:0      8     flags, bit 0 enable
+1        63:48    16    sequence number of the last probe
+1        47:0     48    transmit stamp of the last probe
+======== ======== ===== ================================================
+
+A transmit record with sequence 0 is invalid, since no probe carries sequence
+0. The macro's read data is valid only in the cycle after a read, and a
+write replaces the whole word.
+
+6.2 Bank schedule
+-----------------
+
+Each macro makes at most one access per cycle. Bank b is reserved in every
+cycle n with n mod 8 = 2b. In its reserved cycle bank b serves the sweep's
+context read on column 0 and the write buffer's drain on column 1, and
+nothing else. In every other cycle a configuration access goes first and the
+matcher takes what is left. The sweep therefore never waits, and the write
+buffer drains one record a bank every 8 cycles, which is the highest rate at
+which the sweep writes records into it.
+
+Under a stream in which every header is a reply to one bank, that bank is
+lost to the matcher one cycle in eight, so at most one reply in eight is
+counted in UNCHECKED. Replies spread over the banks are not lost.
+
+6.3 Write buffer
+----------------
+
+A probe's transmit record enters the write buffer of its bank at the end of
+cycle A + 1 (section 8.2), and is written to column 1 in the bank's next
+reserved cycle. A configuration of a session discards that session's records
+from the write buffer.
+
+7 Session status
+================
+
+7.1 Codes
+---------
+
+Each session has 3 bits of status, given in the following table, and a due
+bit. Both are in flip-flops and reset to 0.
+
+========= ======================================================
+Code      Meaning
+========= ======================================================
+0         not configured
+1         down
+2 + m     up, with m probes sent since the last accepted reply
+          (m = 0 to 5)
+========= ======================================================
+
+7.2 Operations
+--------------
+
+Every change of status is one of the operations in the following table,
+applied to the current value in the cycle in which the operation is written.
+An operation written in one cycle is seen by every operation written in a
+later cycle.
+
+=================== ================== ========================================
+Operation           Written by         New value
+=================== ================== ========================================
+reply accepted      matcher, I + 3     up, m = 0; an up event if it was down
+aged                sweep, A + 1       from up with m equal to the detect
+                                       multiplier: down, with a down event;
+                                       from up with m below it: up, m + 1;
+                                       from down: down
+configured          configuration      enable: down; disable: not configured
+=================== ================== ========================================
+
+When operations on one session are written in the same cycle, they apply in
+the order reply accepted, aged, configured. So a session whose probe is
+issued in the cycle in which a reply is accepted is left up with m = 1.
+
+With a detect multiplier of d, a session that gets no replies is declared
+down at the sweep visit after its d-th unanswered probe, and that visit also
+issues a probe.
+
+8 Sweep and transmit
+====================
+
+8.1 Rounds
+----------
+
+INTERVAL sets the cycles between probe rounds. A timer counts cycles while
+INTERVAL is not 0; when it reaches INTERVAL it returns to 0 and marks a round
+pending. A write of INTERVAL returns the timer to 0. A pending round starts in
+the first cycle in which no due bit of the slice is set: at the end of that
+cycle the due bit of every configured session is set, and the round is no
+longer pending. A round therefore starts only after every session of the
+previous round has been probed, so no session can be passed over for ever
+while others are probed again.
+
+8.2 Visits
+----------
+
+The sweep visits session s in every cycle A with A mod (2 x ``SESSIONS``) =
+2s, which is bank ``s[1:0]``'s reserved cycle. The decision is taken in cycle
+A - 1 from the status and due bit as they stand in that cycle:
+
+- A session that is not configured has its due bit cleared.
+- A configured session whose due bit is set, with CTRL sweep enable 1, issues
+  a probe if the descriptor FIFO has room for it, and otherwise is counted in
+  DEFERRED. A deferred session keeps its due bit and is visited again on the
+  next pass. A deferral neither ages the session nor counts a miss.
+- Otherwise nothing happens.
+
+A probe reads the session's context in cycle A. At the end of cycle A + 1 the
+descriptor enters the descriptor FIFO, the transmit record enters the write
+buffer, the operation *aged* is written with the context's detect multiplier,
+the due bit is cleared and PROBES counts it. A *configured* operation on the
+session written in any cycle from A - 1 to A + 1 cancels the probe, which
+then does none of these.
+
+Each probe takes the next value of the slice's sequence counter, which starts
+at 1 after reset, advances by one for each probe and skips 0. The transmit
+stamp is the value of ``time_now`` at the slice's port in cycle A. The
+descriptor's flag bit 0 is 1 when the session was down as the probe was aged.
+
+9 Reports
+=========
+
+An accepted reply gives a round-trip report or an up event, and a down event
+comes from the sweep. Both are written into the slice's report FIFO at the end
+of the cycle that writes their status operation, the matcher's first. A report
+that finds the FIFO full is counted in REPORT_LOSS. The slice sends reports to
+the band over its report link, and the band merges the eight links round-robin
+into the band's report FIFO. A report that finds the band's FIFO full is
+counted in REPORT_DROPS. Software reads the FIFO through REPORT_LO and
+REPORT_HI.
+
+10 Shared logic
+===============
+
+The band holds the units in the following table.
+
+=================== ============ =================================================
+Unit                Clock        Work
+=================== ============ =================================================
+descriptor merge    core         eight link receivers, round-robin over complete
+                                 descriptors, output register on ``desc_*``
+report merge        core         eight link receivers, round-robin, report FIFO
+register slave      axi          AXI4-Lite slave, ID and SCRATCH
+register bridge     axi, core    band registers, configuration bus to the slices
+time of day         tod, core    capture, crossing and broadcast of the time
+resets              all          synchronizers and the slice reset pipeline
+=================== ============ =================================================
+
+The register slave passes every access other than ID and SCRATCH to the core
+domain by a request and acknowledge pair of registers. The two clocks are
+timed together, so the pair needs no synchronizer. Each level of the pair is
+held until the other side has answered, which works for either clock ratio.
+
+Each link receiver keeps room for the three items that can arrive after it
+lowers ready. The descriptor merge offers one descriptor per cycle on
+``desc_*``, which is below the slices' combined rate of four a cycle. When
+the port is oversubscribed, the slices' descriptor FIFOs fill and the sweeps
+defer probes, and section 8.1 keeps every session's turn.
+
+11 Time of day
+==============
+
+``tod_time`` is captured in a holding register on ``tod_clk`` and crossed to
+the core domain by a toggle and its two-stage synchronizer. The core side
+loads the holding register's value into its copy when the synchronized toggle
+changes, and returns the toggle through a second synchronizer. The holding
+register is loaded again only after the return toggle matches, so it is
+stable whenever the core side loads it. The synchronizer flip-flops have no
+reset, so a reset of one side alone never shows the other side a false
+change. The core copy is refreshed about every 6 ``tod_clk`` cycles (19 ns),
+which is its resolution. It is broadcast to every slice through registers of
+equal depth, as ``time_now``.
+
+12 Resets
+=========
+
+Each reset is asserted asynchronously at its synchronizer and released after
+two stages of its own clock. Two plain flip-flops follow each synchronizer,
+so that every synchronous reset is asserted and released on a clock edge.
+The band's core reset reaches the slices through a pipeline of two registers
+of equal depth, so all slices leave reset in the same cycle. In ``test_mode``
+each reset port drives its domain directly.
+
+The release is exact. Let e1 be the first rising edge of ``core_clk`` at which
+``core_rst_n`` is 1, and e2, e3 and so on the edges after it. The band's core
+logic leaves reset at e4, the slices' ``rst_n`` ports rise at e6, and cycle 0
+of every slice (section 2.3) begins at e7. Assertion takes the same path, so
+the slices' ``rst_n`` falls at the sixth edge after ``core_rst_n`` falls.
+
+The minimum length of each reset, and the effect of each reset alone, are
+given in the following table.
+
+=============== =============== ==============================================
+Reset           Minimum length  Effect of that reset alone
+=============== =============== ==============================================
+``core_rst_n``  16 core cycles  Clears the slices and the band's core logic,
+                                status, due bits, queues, FIFOs, counters and
+                                configuration. Headers in flight leave with
+                                ``valid`` 0. SRAM contents are kept but are
+                                unused until sessions are configured again.
+                                AXI accesses that need the core domain get
+                                SLVERR while it lasts.
+``axi_rst_n``   8 axi cycles    Clears the register slave and SCRATCH. An
+                                access in flight is abandoned. A core access
+                                already passed on completes.
+``tod_rst_n``   16 tod cycles   Clears the capture side. ``time_now`` holds its
+                                last value and resumes after the release.
+=============== =============== ==============================================
+
+No port accepts a transfer while the logic behind it is in reset: the header
+outputs and ``desc_valid`` are 0 during a core reset, and the register port's
+ready outputs are 0 during a register reset.
+
+13 Floorplan
+============
+
+The outline is a tall rectangle, about 3.5:1. The band lies along the north
+edge, and slices 0 to 7 are stacked below it from north to south, each across
+the full width, all in R0, with channels of at most 12 um between them. Strips
+about 4 um wide at the west and east edges hold a buffer for each header port,
+in line with its slice pin. Header inputs of pipe k are on the west edge
+beside slice k and outputs on the east edge, in field order from north to
+south. ``core_clk`` enters on the west edge at mid-height, between slices 3
+and 4. The other ports are on the north edge, except the descriptor port at
+the north end of the east edge.
+
+Inside a slice the SRAMs form one row along the south edge. Each bank's two
+macros face each other (MY and R0) across a pin channel of at least 14 um,
+and the four pairs are centred under the matcher. The status array lies in
+the middle, the sweep, configuration and link logic near the north edge, and
+the header pipeline runs from west to east across the slice. A slice routes
+on M1 to M6 and the top on M1 to M7, crossing the slices on M7 only. M8 and M9
+carry the top's power.
+
+14 Timing
+=========
+
+Setup closes at SS (0.63 V, 100 C) with 5% OCV, and hold at SS and FF, with
+22 ps setup and 8 ps hold uncertainty. The SRAMs are clocked about 80 ps ahead
+of the slice's registers, which lengthens the read cycle to about 820 ps
+against the 218 ps access, 4:1 select and 32-bit compare. The port budgets
+outside the block are given in the following table.
+
+==================== =========================== =================
+Ports                Budget outside              Edge
+==================== =========================== =================
+``pk_hdr_in_*``      300 ps input delay          west
+``pk_hdr_out_*``     300 ps output delay         east
+``desc_*``           370 ps, both directions     east, north end
+``s_axi_*``          800 ps, both directions     north
+``tod_time``         1.4 ns input delay          north
+==================== =========================== =================
+
+Vt mix is limited to 35% SLVT cells. Static IR drop is at most 3% per rail,
+counting 3 mW for each SRAM, shared as 0.6% in a slice and 2.4% at the top.
+
+15 Verification
+===============
+
+The top-level testbench checks every slice against the reference model in
+model/. Its sustained workload drives all eight pipes at one header per cycle
+while the sweeps run and probes are issued and answered, and prints the
+figures ``headers_per_kcycle`` (at least 1,000), ``sweep_pass_cycles`` (at
+most 2,048) and ``latency_min_cycles`` and ``latency_max_cycles`` (exactly
+10).

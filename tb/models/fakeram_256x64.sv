@@ -1,0 +1,27 @@
+// ============================================================================
+// fakeram_256x64.sv : simulation model of the 256 x 64 SRAM macro
+// ============================================================================
+module fakeram_256x64 (
+  input  logic        clk,
+  input  logic        ce_in,
+  input  logic        we_in,
+  input  logic [7:0]  addr_in,
+  input  logic [63:0] wd_in,
+  output logic [63:0] rd_out
+);
+
+  logic [63:0] mem [0:255];
+
+  // A write replaces the word. Read data is valid only in the cycle after an
+  // access, and a write returns the old word.
+  always_ff @(posedge clk) begin
+    if (ce_in) begin
+      rd_out <= mem[addr_in];
+      if (we_in)
+        mem[addr_in] <= wd_in;
+    end else begin
+      rd_out <= 'x;
+    end
+  end
+
+endmodule
