@@ -1,0 +1,70 @@
+// ============================================================================
+// sbfd_tod_cross.sv : time of day into the core clock domain
+// ============================================================================
+module sbfd_tod_cross (
+  // capture side
+  input  logic         tod_clk,
+  input  logic         tod_rst_n,
+  input  logic [63:0]  tod_time,
+
+  // core side
+  input  logic         core_clk,
+  input  logic         core_rst_n,
+  output logic [63:0]  time_copy,
+  output logic [63:0]  time_now
+);
+
+  logic [63:0]  hold;
+  logic         toggle;
+  logic         toggle_return;
+  logic         toggle_synced;
+  logic         toggle_seen;
+  logic         capture;
+
+  // ---------------------------------------------------------------- capture side
+  // The holding register has no reset and loads only outside the reset, so a
+  // reset of this side alone leaves the value that the core may reload intact.
+  assign capture = toggle_return == toggle;
+
+  always_ff @(posedge tod_clk) begin
+    if (!tod_rst_n)
+      toggle <= 1'b0;
+    else if (capture)
+      toggle <= !toggle;
+  end
+
+  always_ff @(posedge tod_clk) begin
+    if (tod_rst_n && capture)
+      hold <= tod_time;
+  end
+
+  sbfd_sync u_return_sync (
+    .clk (tod_clk),
+    .d   (toggle_seen),
+    .q   (toggle_return)
+  );
+
+  // ---------------------------------------------------------------- core side
+  sbfd_sync u_toggle_sync (
+    .clk (core_clk),
+    .d   (toggle),
+    .q   (toggle_synced)
+  );
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      toggle_seen <= 1'b0;
+      time_copy   <= '0;
+    end else if (toggle_synced != toggle_seen) begin
+      toggle_seen <= toggle_synced;
+      time_copy   <= hold;
+    end
+  end
+
+  // ---------------------------------------------------------------- broadcast
+  // One register drives all eight slices, so each sees the same depth.
+  always_ff @(posedge core_clk) begin
+    time_now <= time_copy;
+  end
+
+endmodule
