@@ -215,14 +215,15 @@ low gets no response.
 -------------------------------
 
 Both links carry each item in two beats, upper half first, in two
-consecutive cycles. The descriptor link's beats are 64 bits wide and carry
+consecutive cycles. For a report the upper half is word 1. The descriptor link's beats are 64 bits wide and carry
 one 128-bit descriptor. The report link's beats are 32 bits wide and carry
 one 64-bit report. The sender drives valid and data
 from registers, and every beat with valid high is taken by the receiver. The
 receiver drives ready from a register. The sender registers ready on arrival
 and starts an item only in a cycle in which its registered copy of ready is 1.
-The receiver lowers ready while it has room for fewer than three more items,
-which covers the round trip of the two registers and the wire between them.
+The receiver holds four items and lowers ready while it has room for fewer
+than three more, which covers the round trip of the two registers and the
+wire between them.
 
 3 Register map
 ==============
@@ -232,16 +233,17 @@ which covers the round trip of the two registers and the wire between them.
 
 The address map is given in the following table.
 
-=================== ========================= ====================================
-Byte address        Region                    Clock domain of the storage
-=================== ========================= ====================================
-0x00000 to 0x0001F  band registers            register (ID, SCRATCH) or core
-0x0C000 to 0x0FFFF  every slice, writes only  core
-0x10000 + k x 0x4000  slice k window (16 KB)  core
-=================== ========================= ====================================
+===================== ========================= ===============================
+Byte address          Region                    Storage
+===================== ========================= ===============================
+0x00000 to 0x0001F    band registers            register or core domain
+0x0C000 to 0x0FFFF    every slice, writes only  core domain
+0x10000 + k x 0x4000  slice k window (16 KB)    core domain
+===================== ========================= ===============================
 
 A read of the broadcast window returns slice 0's value. Addresses outside
-these regions give SLVERR.
+these regions give SLVERR. Byte address bits 1:0 are ignored. A write to a
+read-only register with every strobe set gets OKAY and changes nothing.
 
 3.2 Band registers
 ------------------
@@ -290,7 +292,8 @@ Offset          Name             Type  Description
 0x060           REPORT_LOSS      RO    reports lost at the slice's full report FIFO
 0x100 + 8i      REFLECTOR_DISC   RW    entry i (0 to 15): discriminator
 0x104 + 8i      REFLECTOR_VALID  RW    entry i: [0] entry valid; reset 0
-0x1000 + 4s     STATUS           RO    session s: [2:0] status code
+0x1000 + 4s     STATUS           RO    session s: [2:0] status code,
+                                       s below ``SESSIONS`` (448)
 0x2000 + 8s     CONTEXT_DISC     RW    session s: reflector discriminator
 0x2004 + 8s     CONTEXT_CONFIG   RW    session s: [31:16] segment list index,
                                        [15:8] detect multiplier, [7:0] flags
@@ -349,32 +352,32 @@ time. A session that reaches its detect multiplier gives a down event.
 The outcome wherever two requests meet on one address or resource is given
 in the following table.
 
-============================================= ===================================================
-Case                                          Outcome
-============================================= ===================================================
-AXI read and write waiting together           the write is served first
-AXI read after a write's response, one address the read returns the written value
-Two status operations on one session, one     applied in the order reply accepted, then aged,
-cycle                                         then configured
-Status operations in consecutive cycles       each applies to the value that the earlier ones
-                                              left (no operation is lost)
-Configuration of a session with a check or    the check is rejected and the probe is not
-probe of it in flight                         issued; its due bit stays set
-Matcher and configuration on one bank         configuration goes first
-Matcher, sweep and write buffer on one bank   in the bank's reserved cycle the sweep and the
-                                              write buffer; the matcher waits
-Report from the matcher and the sweep in one  the matcher's report is written first; a report
-cycle                                         that finds the FIFO full is counted and lost
-Check of a reply whose probe record is still  the record is forwarded from the write buffer
-in the write buffer
-Broadcast write                               every slice applies it; the response is SLVERR if
-                                              any slice rejects it
-Access needing the core domain during a core  SLVERR at once; the core domain is not reached
-reset
-AXI reset with a core access in flight        the core access completes, its response is dropped
-Time-of-day reset alone                       ``time_now`` holds its last value and resumes
-                                              within 16 ``tod_clk`` cycles of the release
-Core reset alone                              headers, descriptors and reports in the core
-                                              domain are lost; ``time_now`` restarts from the
-                                              next sample
-============================================= ===================================================
+======================================== ============================================================
+Case                                     Outcome
+======================================== ============================================================
+AXI read and write waiting together      the write is served first
+AXI read after a write's response, one   the read returns the written value
+address
+Two status operations on one session,    applied in the order reply accepted, then aged, then
+one cycle                                configured
+Status operations in consecutive cycles  each applies to the value that the earlier ones left (no
+                                         operation is lost)
+Configuration of a session with a check  the check is rejected and the probe is not issued; its due
+or probe of it in flight                 bit stays set
+Matcher and configuration on one bank    configuration goes first
+Matcher, sweep and write buffer on one   in the bank's reserved cycle the sweep and the write buffer;
+bank                                     the matcher waits
+Report from the matcher and the sweep in the matcher's report is written first; a report that finds
+one cycle                                the FIFO full is counted and lost
+Check of a reply whose probe record is   the record is forwarded from the write buffer
+still in the write buffer
+Broadcast write                          every slice applies it; the response is SLVERR if any slice
+                                         rejects it
+Access needing the core domain during a  SLVERR at once; the core domain is not reached
+core reset
+AXI reset with a core access in flight   the core access completes, its response is dropped
+Time-of-day reset alone                  ``time_now`` holds its last value and resumes within 16
+                                         ``tod_clk`` cycles of the release
+Core reset alone                         headers, descriptors and reports in the core domain are
+                                         lost; ``time_now`` restarts from the next sample
+======================================== ============================================================

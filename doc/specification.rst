@@ -21,19 +21,24 @@ times and state changes. A band of shared logic at the north edge merges the
 slices' descriptors and reports, holds the AXI4-Lite register port and brings
 the time of day into the core clock domain.
 
+``SESSIONS`` is a parameter of the package, a multiple of 32 from 256 to
+1,024. The first synthesis at 1,024 gave 52,458 cells for a slice, of which
+the status array took 26,326, about 25.7 cells a session. The value 448 brings
+a slice nearest its planned 38,000 cells.
+
 The design is built in two levels, given in the following table. A slice is
 hardened once and placed eight times. The slice number reaches each copy on
 the tie-off input ``slice_id``.
 
-=========== ============= ============================================ ====== ============================
-Level       Module        Contents                                     Copies SRAMs
-=========== ============= ============================================ ====== ============================
-slice       ``sbfd_slice`` header pipeline, classifier, reflector,      8      8 x ``fakeram_256x64``
-                          reply matcher, session status, sweep and
-                          transmit, slice registers
-top         ``sbfd_top``  band (``sbfd_band``), port buffers, channel  1      none of its own
-                          repeaters, the eight slices
-=========== ============= ============================================ ====== ============================
+=========== ================ =========================================== ====== =========================
+Level       Module           Contents                                    Copies SRAMs
+=========== ================ =========================================== ====== =========================
+slice       ``sbfd_slice``   header pipeline, classifier, reflector,     8      8 x ``fakeram_256x64``
+                             reply matcher, session status, sweep and
+                             transmit, slice registers
+top         ``sbfd_top``     band (``sbfd_band``), port buffers, channel 1      none of its own
+                             repeaters, the eight slices
+=========== ================ =========================================== ====== =========================
 
 Ports, links, registers and the outcome of requests that meet are given in
 the snowdrop-sbfd interface document, which is part of this specification.
@@ -46,7 +51,7 @@ The main sizes are given in the following table.
 ============================== =========================================
 Item                           Value
 ============================== =========================================
-sessions per slice             1,024 (``SESSIONS``), 8,192 in the block
+sessions per slice             448 (``SESSIONS``), 3,584 in the block
 status                         3 bits a session, in flip-flops
 session record                 128 bits: context 64, transmit record 64
 SRAMs per slice                8 x 256 x 64, 4 banks by 2 columns
@@ -57,7 +62,7 @@ report FIFO, slice             8 reports
 report FIFO, band              32 reports
 reflector table                16 entries
 header latency                 10 cycles
-sweep pass                     2 x ``SESSIONS`` cycles (2,048)
+sweep pass                     2 x ``SESSIONS`` cycles (896)
 ============================== =========================================
 
 2 Clocks, resets and modes
@@ -101,7 +106,8 @@ value of ``time_now`` at the slice's port in cycle m.
 
 A header is classified from stage 1, and the result is held in stage 2 and
 beyond. A reflected header is changed as stage 3 is loaded. The other stages
-only carry the header.
+only carry the header. Every header, valid or not, is carried, so the data
+stages are not clock gated.
 
 4 Classification and reflection
 ===============================
@@ -132,8 +138,9 @@ it. Replies for other slices are neither checked nor counted.
 
 A reply enters its bank's check queue at the end of cycle m + 1, with its
 session, ``my_disc``, ``seq`` and the low 48 bits of its receive time. The
-bank is ``session[1:0]``. A reply that finds its bank's queue full is counted
-in UNCHECKED and is not checked. Its probe stays outstanding.
+bank is ``session[1:0]``. A reply that finds its bank's queue holding four entries
+at the start of the cycle, even if one leaves in that cycle, is counted in
+UNCHECKED and is not checked. Its probe stays outstanding.
 
 5 Reply matcher
 ===============
@@ -260,7 +267,8 @@ configured          configuration      enable: down; disable: not configured
 =================== ================== ========================================
 
 When operations on one session are written in the same cycle, they apply in
-the order reply accepted, aged, configured. So a session whose probe is
+the order reply accepted, aged, configured. A round that starts in the cycle
+of a configuration marks the sessions as that configuration leaves them. So a session whose probe is
 issued in the cycle in which a reply is accepted is left up with m = 1.
 
 With a detect multiplier of d, a session that gets no replies is declared
@@ -289,10 +297,14 @@ The sweep visits session s in every cycle A with A mod (2 x ``SESSIONS``) =
 2s, which is bank ``s[1:0]``'s reserved cycle. The decision is taken in cycle
 A - 1 from the status and due bit as they stand in that cycle:
 
-- A session that is not configured has its due bit cleared.
+- A session that is not configured has no due bit set, since rounds mark
+  only configured sessions and a disable clears the bit.
 - A configured session whose due bit is set, with CTRL sweep enable 1, issues
   a probe if the descriptor FIFO has room for it, and otherwise is counted in
-  DEFERRED. A deferred session keeps its due bit and is visited again on the
+  DEFERRED. Room means fewer than four descriptors held or committed at the
+  start of cycle A - 1. A descriptor leaving the FIFO in that cycle frees
+  nothing yet, and a probe cancelled in that cycle still counts. A deferred
+  session keeps its due bit and is visited again on the
   next pass. A deferral neither ages the session nor counts a miss.
 - Otherwise nothing happens.
 
@@ -304,20 +316,25 @@ session written in any cycle from A - 1 to A + 1 cancels the probe, which
 then does none of these.
 
 Each probe takes the next value of the slice's sequence counter, which starts
-at 1 after reset, advances by one for each probe and skips 0. The transmit
+at 1 after reset, advances by one for each probe issued and skips 0. A
+cancelled or deferred probe takes no number. The transmit
 stamp is the value of ``time_now`` at the slice's port in cycle A. The
-descriptor's flag bit 0 is 1 when the session was down as the probe was aged.
+descriptor's flag bit 0 is 1 when the session was down just before the probe
+was aged, after any reply accepted in the same cycle.
 
 9 Reports
 =========
 
 An accepted reply gives a round-trip report or an up event, and a down event
 comes from the sweep. Both are written into the slice's report FIFO at the end
-of the cycle that writes their status operation, the matcher's first. A report
+of the cycle after the one that writes their status operation, the matcher's
+first. A report
 that finds the FIFO full is counted in REPORT_LOSS. The slice sends reports to
 the band over its report link, and the band merges the eight links round-robin
 into the band's report FIFO. A report that finds the band's FIFO full is
-counted in REPORT_DROPS. Software reads the FIFO through REPORT_LO and
+counted in REPORT_DROPS. Fullness is judged before a removal in the same
+cycle, so a report that arrives as REPORT_HI removes the head of a full FIFO
+is dropped. Software reads the FIFO through REPORT_LO and
 REPORT_HI.
 
 10 Shared logic
@@ -342,8 +359,9 @@ domain by a request and acknowledge pair of registers. The two clocks are
 timed together, so the pair needs no synchronizer. Each level of the pair is
 held until the other side has answered, which works for either clock ratio.
 
-Each link receiver keeps room for the three items that can arrive after it
-lowers ready. The descriptor merge offers one descriptor per cycle on
+Each link receiver holds four items and keeps ready high while at least three
+places are free, which covers the items that can arrive after it lowers
+ready. The descriptor merge offers one descriptor per cycle on
 ``desc_*``, which is below the slices' combined rate of four a cycle. When
 the port is oversubscribed, the slices' descriptor FIFOs fill and the sweeps
 defer probes, and section 8.1 keeps every session's turn.
@@ -356,9 +374,10 @@ the core domain by a toggle and its two-stage synchronizer. The core side
 loads the holding register's value into its copy when the synchronized toggle
 changes, and returns the toggle through a second synchronizer. The holding
 register is loaded again only after the return toggle matches, so it is
-stable whenever the core side loads it. The synchronizer flip-flops have no
-reset, so a reset of one side alone never shows the other side a false
-change. The core copy is refreshed about every 6 ``tod_clk`` cycles (19 ns),
+stable whenever the core side loads it. The synchronizer flip-flops and the
+holding register have no reset, so a reset of one side alone never shows the
+other side a false change, and the core copy keeps its value through a
+time-of-day reset. That reset clears only the capture side's toggle. The core copy is refreshed about every 6 ``tod_clk`` cycles (19 ns),
 which is its resolution. It is broadcast to every slice through registers of
 equal depth, as ``time_now``.
 
@@ -375,8 +394,9 @@ each reset port drives its domain directly.
 The release is exact. Let e1 be the first rising edge of ``core_clk`` at which
 ``core_rst_n`` is 1, and e2, e3 and so on the edges after it. The band's core
 logic leaves reset at e4, the slices' ``rst_n`` ports rise at e6, and cycle 0
-of every slice (section 2.3) begins at e7. Assertion takes the same path, so
-the slices' ``rst_n`` falls at the sixth edge after ``core_rst_n`` falls.
+of every slice (section 2.3) begins at e7. Assertion clears the synchronizer
+at once, so the slices' ``rst_n`` falls at the fourth edge after
+``core_rst_n`` falls, and ``desc_valid`` falls at the third.
 
 The minimum length of each reset, and the effect of each reset alone, are
 given in the following table.
@@ -399,7 +419,8 @@ Reset           Minimum length  Effect of that reset alone
 =============== =============== ==============================================
 
 No port accepts a transfer while the logic behind it is in reset: the header
-outputs and ``desc_valid`` are 0 during a core reset, and the register port's
+outputs and ``desc_valid`` are 0 during a core reset, from the edges given
+above, and the register port's
 ready outputs are 0 during a register reset.
 
 13 Floorplan
@@ -452,5 +473,5 @@ The top-level testbench checks every slice against the reference model in
 model/. Its sustained workload drives all eight pipes at one header per cycle
 while the sweeps run and probes are issued and answered, and prints the
 figures ``headers_per_kcycle`` (at least 1,000), ``sweep_pass_cycles`` (at
-most 2,048) and ``latency_min_cycles`` and ``latency_max_cycles`` (exactly
+most 2,048, and 896 by design) and ``latency_min_cycles`` and ``latency_max_cycles`` (exactly
 10).

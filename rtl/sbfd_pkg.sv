@@ -4,7 +4,7 @@
 package sbfd_pkg;
 
   // ---------------------------------------------------------------- sizing
-  localparam int SESSIONS      = 1024;
+  localparam int SESSIONS      = 448;
   localparam int SESSION_BITS  = 10;
   localparam int BANKS         = 4;
   localparam int ROW_BITS      = 8;
