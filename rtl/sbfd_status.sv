@@ -80,36 +80,37 @@ module sbfd_status
   end
 
   // ---------------------------------------------------------------- array
-  logic [SESSION_BITS-1:0] match_session_q;
-  logic [SESSION_BITS-1:0] shared_session_q;
+  // Each read port decodes its session a cycle before the read.
+  logic [SESSION_BITS-1:0] shared_session_next;
   logic [2:0]              match_stored;
   logic [2:0]              shared_stored;
   logic                    shared_stored_due;
 
   sbfd_status_array u_array (
-    .clk            (clk),
-    .rst            (rst),
-    .test_mode      (test_mode),
-    .accept_valid   (accept),
-    .accept_session (check_session),
-    .age_valid      (age_valid),
-    .age_session    (age_session),
-    .age_status     (age_status),
-    .config_valid   (config_op_valid),
-    .config_session (config_op_session),
-    .config_enable  (config_op_enable),
-    .start          (round_start),
-    .match_session  (match_session_q),
-    .match_status   (match_stored),
-    .shared_session (shared_session_q),
-    .shared_status  (shared_stored),
-    .shared_due     (shared_stored_due),
-    .all_clear      (all_clear)
+    .clk                 (clk),
+    .rst                 (rst),
+    .test_mode           (test_mode),
+    .accept_valid        (accept),
+    .accept_session      (check_session),
+    .age_valid           (age_valid),
+    .age_session         (age_session),
+    .age_status          (age_status),
+    .config_valid        (config_op_valid),
+    .config_session      (config_op_session),
+    .config_enable       (config_op_enable),
+    .start               (round_start),
+    .match_session_next  (issue_session),
+    .match_status        (match_stored),
+    .shared_session_next (shared_session_next),
+    .shared_status       (shared_stored),
+    .shared_due          (shared_stored_due),
+    .all_clear           (all_clear)
   );
 
   // ---------------------------------------------------------------- matcher port
   // The stored value lags by the operations of the last cycle, which every
   // stage below applies from the operation registers.
+  logic [SESSION_BITS-1:0] match_session_q;
   logic [2:0]              match_read_status;
   logic [2:0]              match_status_q;
   logic [SESSION_BITS-1:0] match_session_r;
@@ -164,6 +165,7 @@ module sbfd_status
   assign reject          = check_valid & ~accept;
 
   // ---------------------------------------------------------------- shared port
+  logic [SESSION_BITS-1:0] shared_session_q;
   logic [2:0]              shared_read_status;
   logic                    shared_read_due;
   logic [2:0]              shared_status_q;
@@ -171,13 +173,11 @@ module sbfd_status
   logic [SESSION_BITS-1:0] shared_session_r;
   logic                    config_turn;
 
+  assign shared_session_next = sweep_read_next ? sweep_read_session : config_read_session;
+
   always_ff @(posedge clk) begin
-    config_turn <= ~sweep_read_next;
-    if (sweep_read_next) begin
-      shared_session_q <= sweep_read_session;
-    end else begin
-      shared_session_q <= config_read_session;
-    end
+    config_turn      <= ~sweep_read_next;
+    shared_session_q <= shared_session_next;
   end
 
   sbfd_status_forward u_shared_read (

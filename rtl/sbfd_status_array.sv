@@ -19,10 +19,10 @@ module sbfd_status_array
   input  logic                    config_enable,
   input  logic                    start,
 
-  // read ports, stored values
-  input  logic [SESSION_BITS-1:0] match_session,
+  // read ports, session of the next cycle and stored values of this one
+  input  logic [SESSION_BITS-1:0] match_session_next,
   output logic [2:0]              match_status,
-  input  logic [SESSION_BITS-1:0] shared_session,
+  input  logic [SESSION_BITS-1:0] shared_session_next,
   output logic [2:0]              shared_status,
   output logic                    shared_due,
 
@@ -46,12 +46,12 @@ module sbfd_status_array
   logic                    config_enable_copy [GROUPS];
   logic                    start_copy         [GROUPS];
 
-  logic [2:0]              status_q    [SESSIONS];
-  logic [2:0]              status_next [SESSIONS];
-  logic [SESSIONS-1:0]     due_q;
-  logic [SESSIONS-1:0]     due_next;
-  logic [GROUPS-1:0]       group_write;
-  logic [GROUPS-1:0]       group_clk;
+  logic [SESSIONS-1:0][2:0] status_q;
+  logic [SESSIONS-1:0][2:0] status_next;
+  logic [SESSIONS-1:0]      due_q;
+  logic [SESSIONS-1:0]      due_next;
+  logic [GROUPS-1:0]        group_write;
+  logic [GROUPS-1:0]        group_clk;
 
   // ---------------------------------------------------------------- write decode, a cycle ahead
   // During reset every session takes a disable operation, which clears status
@@ -160,9 +160,23 @@ module sbfd_status_array
   end
 
   // ---------------------------------------------------------------- read ports
-  assign match_status  = status_q[match_session];
-  assign shared_status = status_q[shared_session];
-  assign shared_due    = due_q[shared_session];
+  sbfd_status_read u_match_read (
+    .clk          (clk),
+    .session_next (match_session_next),
+    .status       (status_q),
+    .due          (due_q),
+    .status_read  (match_status),
+    .due_read     ()
+  );
+
+  sbfd_status_read u_shared_read (
+    .clk          (clk),
+    .session_next (shared_session_next),
+    .status       (status_q),
+    .due          (due_q),
+    .status_read  (shared_status),
+    .due_read     (shared_due)
+  );
 
   // ---------------------------------------------------------------- all-clear detection
   assign all_clear = ~|due_next;
