@@ -1,0 +1,82 @@
+{
+  "top": "sbfd_slice",
+  "files": [
+    "rtl/sbfd_pkg.sv",
+    "rtl/sbfd_clock_gate.sv",
+    "rtl/sbfd_sram_256x64.sv",
+    "rtl/sbfd_fifo.sv",
+    "rtl/sbfd_link_sender.sv",
+    "rtl/sbfd_header_pipe.sv",
+    "rtl/sbfd_classifier.sv",
+    "rtl/sbfd_check_queue.sv",
+    "rtl/sbfd_write_buffer.sv",
+    "rtl/sbfd_matcher_arbiter.sv",
+    "rtl/sbfd_matcher.sv",
+    "rtl/sbfd_status_forward.sv",
+    "rtl/sbfd_status_array.sv",
+    "rtl/sbfd_status.sv",
+    "rtl/sbfd_sweep.sv",
+    "rtl/sbfd_slice_regs.sv",
+    "rtl/sbfd_slice.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 0.7407,
+      "target_ns": 0.7407
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "sbfd_tb",
+    "files": [
+      "rtl/sbfd_pkg.sv",
+      "rtl/sbfd_sync.sv",
+      "rtl/sbfd_reset_sync.sv",
+      "rtl/sbfd_band_fifo.sv",
+      "rtl/sbfd_link_receiver.sv",
+      "rtl/sbfd_desc_merge.sv",
+      "rtl/sbfd_report_merge.sv",
+      "rtl/sbfd_axi_slave.sv",
+      "rtl/sbfd_register_bridge.sv",
+      "rtl/sbfd_tod_cross.sv",
+      "rtl/sbfd_band.sv",
+      "rtl/sbfd_top.sv",
+      "tb/models/fakeram_256x64.sv",
+      "model/sbfd_model_pkg.sv",
+      "tb/sbfd_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload"
+    ],
+    "instance": "dut.g_slice[0].u_slice"
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/sbfd_model_pkg.sv",
+  "macros": [
+    "fakeram_256x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/sbfd_slice/config.mk",
+    "sdc": [
+      "constraints/sbfd_slice/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,27 @@
+# ============================================================================
+# views.tcl : abstract and timing view of the routed slice
+# ============================================================================
+# Run once for each corner, with that corner alone loaded, since a session
+# with several gives every view the slow clock to output.
+source $::env(SCRIPTS_DIR)/load.tcl
+
+# The timing model would count the input driver into every arc, so the
+# views are written from a copy of the constraints without it.
+set source [open $::env(RESULTS_DIR)/6_final.sdc]
+set target [open $::env(RESULTS_DIR)/6_final_views.sdc w]
+foreach line [split [read $source] "\n"] {
+  if {![string match "set_driving_cell*" $line]} {
+    puts $target $line
+  }
+}
+close $source
+close $target
+
+load_design 6_final.odb 6_final_views.sdc
+read_spef $::env(RESULTS_DIR)/6_final.spef
+set_propagated_clock [all_clocks]
+set_clock_latency -source 0 [all_clocks]
+
+set corner $::env(CORNERS)
+write_timing_model -scene $corner $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_$corner.lib
+write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/$::env(DESIGN_NAME).lef
