@@ -1,0 +1,24 @@
+.. ===========================================================================
+.. runs.rst : table of the flow and sign-off runs
+.. ===========================================================================
+
+=====
+Runs
+=====
+
+Each run of the flow or of sign-off that decided something is listed in the
+following table, with its record where it has one. Slack is in ps at the
+slow corner for setup and the fast corner for hold, as the named tool read
+it. Overflow is the global router's count of edges over capacity, and DRC the
+detailed router's violations.
+
+==== ======= ================ ============ ======= ======= ====== ======== ===== ========= ===========================
+Run  Level   RTL              Stage        WNS     TNS     Hold   Overflow DRC   Area um2  Record
+==== ======= ================ ============ ======= ======= ====== ======== ===== ========= ===========================
+s1   slice   1,024 sessions   synthesis    -137    n/a     n/a    n/a      n/a   13,287    First synthesis
+s2   slice   448 sessions     synthesis    -16     n/a     n/a    n/a      n/a   11,375    First synthesis
+s3   slice   1,024 sessions   floorplan    failed  n/a     n/a    n/a      n/a   n/a       Slice bring-up
+s4   slice   1,024 sessions   placement    -110    n/a     n/a    n/a      n/a   n/a       Slice bring-up
+s5   slice   1,024 sessions   clock tree   failed  n/a     n/a    n/a      n/a   n/a       Slice bring-up
+s9   slice   448, one-hot     GDS          +20.7   0       +5.6   133      0     13,065    Slice bring-up
+==== ======= ================ ============ ======= ======= ====== ======== ===== ========= ===========================
