@@ -1,0 +1,70 @@
+#!/usr/bin/env bash
+# ============================================================================
+# ci_checks.sh : checks run at every landing
+# ============================================================================
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+failed=()
+step() {
+  local name=$1
+  shift
+  echo "==== $name"
+  if "$@"; then
+    echo "==== $name: pass"
+  else
+    echo "==== $name: FAIL"
+    failed+=("$name")
+  fi
+}
+
+# The sign-off verdict is in the last line: OPEN and PARTIAL exit 0
+signoff_run() {
+  local log=$1
+  shift
+  mkdir -p build/ci
+  signoff run "$@" 2>&1 | tee "build/ci/$log.log"
+  local status=${PIPESTATUS[0]}
+  tail -1 "build/ci/$log.log" | grep -q "^SIGNOFF \(PASS\|OPEN\|PARTIAL\)" && [ "$status" -eq 0 ]
+}
+
+# ---------------------------------------------------------------- tools present
+for program in signoff verilator openroad klayout make python3; do
+  command -v "$program" >/dev/null || { echo "missing program: $program"; exit 1; }
+done
+[ -d "${FLOW_HOME:-/opt/orfs/flow}" ] || { echo "missing flow scripts"; exit 1; }
+
+# ---------------------------------------------------------------- function
+for level in sbfd_slice sbfd_top; do
+  step "$level function" signoff_run "$level.function" signoff/$level.toml \
+    --only "${CI_FUNCTION_CHECKS:-lock,design,bench,mutants}" --out build/signoff/$level.function -j 8
+done
+
+# ---------------------------------------------------------------- flow at full size
+step "slice flow" make --no-print-directory slice-final
+step "top flow" make --no-print-directory top-final
+
+# ---------------------------------------------------------------- constraints before routing
+step "slice early" signoff_run sbfd_slice.early signoff/sbfd_slice.toml \
+  --early build/sbfd_slice/placed.def --out build/signoff/sbfd_slice.early
+step "top early" signoff_run sbfd_top.early signoff/sbfd_top.toml \
+  --early build/sbfd_top/placed.def --out build/signoff/sbfd_top.early
+
+# ---------------------------------------------------------------- routed layout
+for level in sbfd_slice sbfd_top; do
+  step "$level layout" signoff_run "$level.layout" signoff/$level.toml \
+    --only constrained,sdc,exceptions,placement,macros,grid,routing,slack \
+    --out build/signoff/$level.layout -j 8
+done
+
+# ---------------------------------------------------------------- own checks
+step "slice equivalence" make --no-print-directory equivalence-slice
+step "own checks slice" scripts/own_checks.sh sbfd_slice
+step "own checks top" scripts/own_checks.sh sbfd_top
+
+# ---------------------------------------------------------------- verdict
+if [ ${#failed[@]} -gt 0 ]; then
+  echo "CI FAIL: ${failed[*]}"
+  exit 1
+fi
+echo "CI PASS"

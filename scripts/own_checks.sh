@@ -1,0 +1,54 @@
+#!/usr/bin/env bash
+# ============================================================================
+# own_checks.sh : the project's checks of one level's layout
+# ============================================================================
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+level=${1:?level name, sbfd_slice or sbfd_top}
+final=build/$level/final
+failed=()
+
+run() {
+  local name=$1
+  shift
+  echo "---- $name"
+  if "$@"; then
+    echo "---- $name: pass"
+  else
+    echo "---- $name: FAIL"
+    failed+=("$name")
+  fi
+}
+
+# ---------------------------------------------------------------- withdrawn shape
+run "withdrawn shape" scripts/check_withdrawn.sh \
+  build/$level/synth/$level.v "$final/$level.v" "$final/$level.def" "$final/$level.gds"
+
+# ---------------------------------------------------------------- Vt mix
+run "Vt mix" python3 scripts/check_vt_mix.py "$final/$level.v"
+
+# ---------------------------------------------------------------- level checks
+case $level in
+  sbfd_slice)
+    run "floorplan" python3 scripts/check_floorplan.py "$final/$level.def" \
+      --config flow/sbfd_slice/config.mk
+    run "scan shift" make --no-print-directory scan-shift-slice
+    run "reset X check" make --no-print-directory xcheck
+    ;;
+  sbfd_top)
+    run "floorplan" python3 scripts/check_top_floorplan.py "$final/$level.def"
+    run "scan shift" make --no-print-directory scan-shift-top
+    run "flat timing" make --no-print-directory flat-timing
+    ;;
+  *)
+    echo "unknown level $level"
+    exit 2
+    ;;
+esac
+
+if [ ${#failed[@]} -gt 0 ]; then
+  echo "OWN CHECKS FAIL $level: ${failed[*]}"
+  exit 1
+fi
+echo "OWN CHECKS PASS $level"
