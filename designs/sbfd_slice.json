@@ -13,6 +13,7 @@
     "rtl/sbfd_matcher_arbiter.sv",
     "rtl/sbfd_matcher.sv",
     "rtl/sbfd_status_forward.sv",
+    "rtl/sbfd_status_read.sv",
     "rtl/sbfd_status_array.sv",
     "rtl/sbfd_status.sv",
     "rtl/sbfd_sweep.sv",
@@ -55,7 +56,15 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload +seed=1",
+      "+test=bank_stream +seed=1",
+      "+test=meet +seed=1",
+      "+test=records +seed=1",
+      "+test=reports +seed=1",
+      "+test=multiplier +seed=1",
+      "+test=resets +seed=1",
+      "+test=registers +seed=1",
+      "+test=oversubscribed +seed=1"
     ],
     "instance": "dut.g_slice[0].u_slice"
   },

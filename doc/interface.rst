@@ -177,7 +177,7 @@ Port                Dir   Bits  Description
 ``core_clk``        in    1     core clock
 ``rst_n``           in    1     synchronous reset, active low, from the band
 ``slice_id``        in    3     slice number, tied off at the top
-``time_now``        in    64    core copy of the time of day
+``time_now``        in    48    core copy of the time of day, low bits
 ``cfg_req_valid``   in    1     a configuration request is on the bus (one cycle)
 ``cfg_req_write``   in    1     1 for a write
 ``cfg_req_all``     in    1     a write to every slice

@@ -56,7 +56,7 @@ status                         3 bits a session, in flip-flops
 session record                 128 bits: context 64, transmit record 64
 SRAMs per slice                8 x 256 x 64, 4 banks by 2 columns
 check queue                    4 entries for each bank
-write buffer                   2 entries for each bank
+write buffer                   1 entry for each bank
 descriptor FIFO, slice         4 descriptors
 report FIFO, slice             8 reports
 report FIFO, band              32 reports
@@ -226,7 +226,8 @@ counted in UNCHECKED. Replies spread over the banks are not lost.
 
 A probe's transmit record enters the write buffer of its bank at the end of
 cycle A + 1 (section 8.2), and is written to column 1 in the bank's next
-reserved cycle. A configuration of a session discards that session's records
+reserved cycle, A + 8. The sweep's next record for that bank comes at the end
+of A + 9, so one entry a bank is enough. A configuration of a session discards that session's records
 from the write buffer.
 
 7 Session status

@@ -87,16 +87,16 @@ module sbfd_check_queue #(
   end
 
   // ---------------------------------------------------------------- checks
-  no_overflow : assert property (@(posedge clk) disable iff (rst) push |-> !full)
+  no_overflow : assert property (@(posedge clk) disable iff (rst !== 1'b0) push |-> !full)
     else $error("check queue pushed while full");
 
-  no_underflow : assert property (@(posedge clk) disable iff (rst) pop |-> head_valid)
+  no_underflow : assert property (@(posedge clk) disable iff (rst !== 1'b0) pop |-> head_valid)
     else $error("check queue popped while empty");
 
-  no_push_on_popped_slot : assert property (@(posedge clk) disable iff (rst) push && pop |-> !(|(write_slot & read_slot)))
+  no_push_on_popped_slot : assert property (@(posedge clk) disable iff (rst !== 1'b0) push && pop |-> !(|(write_slot & read_slot)))
     else $error("check queue overwrote the slot it popped");
 
-  one_hot_pointers : assert property (@(posedge clk) disable iff (rst) $onehot(write_slot) && $onehot(read_slot))
+  one_hot_pointers : assert property (@(posedge clk) disable iff (rst !== 1'b0) $onehot(write_slot) && $onehot(read_slot))
     else $error("check queue pointer not one-hot");
 
 endmodule

@@ -142,9 +142,7 @@ module sbfd_matcher
   logic [BANKS-1:0]       buffer_head_valid;
   logic [ROW_BITS-1:0]    buffer_head_row     [BANKS];
   logic [RECORD_BITS-1:0] buffer_head_record  [BANKS];
-  logic [BANKS-1:0]       buffer_older;
-  logic [BANKS-1:0]       buffer_newer;
-  logic [RECORD_BITS-1:0] buffer_newer_record [BANKS];
+  logic [BANKS-1:0]       buffer_hit;
   logic [BANKS-1:0]       drain_access;
 
   for (genvar b = 0; b < BANKS; b++) begin : g_buffer
@@ -168,9 +166,7 @@ module sbfd_matcher
       .head_row      (buffer_head_row[b]),
       .head_record   (buffer_head_record[b]),
       .lookup_row    (issue_session[SESSION_BITS-1:2]),
-      .lookup_older  (buffer_older[b]),
-      .lookup_newer  (buffer_newer[b]),
-      .newer_record  (buffer_newer_record[b])
+      .lookup_hit    (buffer_hit[b])
     );
   end
 
@@ -194,8 +190,7 @@ module sbfd_matcher
   logic [DISC_BITS-1:0]    read_disc;
   logic [SEQ_BITS-1:0]     read_seq;
   logic [TIME_BITS-1:0]    read_time;
-  logic [BANKS-1:0]        forward_older;
-  logic [BANKS-1:0]        forward_newer;
+  logic [BANKS-1:0]        forward_select;
   logic [BANKS-1:0]        record_select;
 
   logic                    check_cancel;
@@ -259,25 +254,23 @@ module sbfd_matcher
   assign {access_disc, access_seq, access_time} = access_entry[ENTRY_BITS-1:AGE_BITS+ROW_BITS];
 
   // ---------------------------------------------------------------- forwarding, cycle I + 1
-  // Only the slot is chosen here. The record is taken from the buffer in the
-  // read cycle, beside the macro word, so no 64-bit select sits behind the
-  // row compare.
-  assign forward_next = |(access_bank & (buffer_older | buffer_newer));
+  // Only the source is chosen here. The record is taken from the buffer in
+  // the read cycle, beside the macro word, so no 64-bit select sits behind
+  // the row compare.
+  assign forward_next = |(access_bank & buffer_hit);
 
   // ---------------------------------------------------------------- read stage, cycle I + 2
   always_ff @(posedge clk) begin
     if (rst) begin
       read_valid    <= 1'b0;
       read_bank     <= '0;
-      record_select <= '0;
-      forward_older <= '0;
-      forward_newer <= '0;
+      record_select  <= '0;
+      forward_select <= '0;
     end else begin
       read_valid    <= issue_valid;
       read_bank     <= access_bank;
-      record_select <= forward_next ? '0 : access_bank;
-      forward_older <= access_bank & buffer_older;
-      forward_newer <= access_bank & buffer_newer;
+      record_select  <= forward_next ? '0 : access_bank;
+      forward_select <= access_bank & buffer_hit;
     end
   end
 
@@ -300,8 +293,7 @@ module sbfd_matcher
     for (int b = 0; b < BANKS; b++) begin
       bank_disc      = bank_disc      | ({DISC_BITS{read_bank[b]}} & context_read_data[b][63:32]);
       bank_record    = bank_record    | ({RECORD_BITS{record_select[b]}} & transmit_read_data[b]);
-      forward_record = forward_record | ({RECORD_BITS{forward_older[b]}} & buffer_head_record[b]);
-      forward_record = forward_record | ({RECORD_BITS{forward_newer[b]}} & buffer_newer_record[b]);
+      forward_record = forward_record | ({RECORD_BITS{forward_select[b]}} & buffer_head_record[b]);
     end
   end
 
@@ -504,24 +496,24 @@ module sbfd_matcher
   // ======================================================================
   // Checks
   // ======================================================================
-  sweep_in_reserved_cycle : assert property (@(posedge clk) disable iff (rst)
+  sweep_in_reserved_cycle : assert property (@(posedge clk) disable iff (rst !== 1'b0)
     sweep_read |-> reserved_next[sweep_session[1:0]])
     else $error("sweep read outside its bank's reserved cycle");
 
-  cfg_outside_reserved_cycle : assert property (@(posedge clk) disable iff (rst)
+  cfg_outside_reserved_cycle : assert property (@(posedge clk) disable iff (rst !== 1'b0)
     cfg_access |-> !reserved_next[cfg_session[1:0]])
     else $error("configuration access in a reserved cycle");
 
   // A configured operation in the access cycle would need a configuration
   // access to the same bank in the cycle the check was launched.
-  no_operation_in_access : assert property (@(posedge clk) disable iff (rst)
+  no_operation_in_access : assert property (@(posedge clk) disable iff (rst !== 1'b0)
     issue_valid && cfg_op_valid |-> cfg_op_session != issue_session)
     else $error("configured operation in a check's access cycle");
 
-  single_grant : assert property (@(posedge clk) disable iff (rst) $onehot0(grant))
+  single_grant : assert property (@(posedge clk) disable iff (rst !== 1'b0) $onehot0(grant))
     else $error("more than one bank granted");
 
-  session_in_range : assert property (@(posedge clk) disable iff (rst)
+  session_in_range : assert property (@(posedge clk) disable iff (rst !== 1'b0)
     enq_valid |-> int'(enq_session) < SESSIONS)
     else $error("reply session beyond SESSIONS");
 
@@ -531,7 +523,7 @@ module sbfd_matcher
     logic [AGE_BITS-1:0] waited;
     assign waited = arrival - head_age[b];
 
-    age_in_range : assert property (@(posedge clk) disable iff (rst)
+    age_in_range : assert property (@(posedge clk) disable iff (rst !== 1'b0)
       head_valid[b] |-> waited <= AGE_BITS'(2 ** (AGE_BITS - 1)))
       else $error("queued reply older than the age range");
   end

@@ -36,7 +36,7 @@ module sbfd_slice
   output logic [31:0]  hdr_out_stamp,
 
   // time of day, core copy
-  input  logic [63:0]  time_now,
+  input  logic [47:0]  time_now,
 
   // configuration request, shared bus
   input  logic         cfg_req_valid,
@@ -77,7 +77,7 @@ module sbfd_slice
   always_ff @(posedge core_clk) begin
     rst_n_q    <= rst_n;
     slice_id_q <= slice_id;
-    time_q     <= time_now[TIME_BITS-1:0];
+    time_q     <= time_now;
   end
 
   assign rst = ~rst_n_q;

@@ -404,9 +404,9 @@ module sbfd_slice_regs
   end
 
   // ---------------------------------------------------------------- checks
-  a_one_request : assert property (@(posedge clk) disable iff (rst)
+  a_one_request : assert property (@(posedge clk) disable iff (rst !== 1'b0)
     taken |-> (step == STEP_IDLE));
-  a_access_not_reserved : assert property (@(posedge clk) disable iff (rst)
+  a_access_not_reserved : assert property (@(posedge clk) disable iff (rst !== 1'b0)
     cfg_access |-> (phase + 3'd1) != {cfg_session[1:0], 1'b0});
 
 endmodule

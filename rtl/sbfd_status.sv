@@ -315,11 +315,11 @@ module sbfd_status
   assign round_start = round_pending & all_clear;
 
   // ---------------------------------------------------------------- checks
-  a_check_follows_read : assert property (@(posedge clk) disable iff (rst)
+  a_check_follows_read : assert property (@(posedge clk) disable iff (rst !== 1'b0)
     check_valid |-> $past(issue_valid, 2) && (check_session == match_session_r));
-  a_age_session : assert property (@(posedge clk) disable iff (rst)
+  a_age_session : assert property (@(posedge clk) disable iff (rst !== 1'b0)
     age_valid |-> (age_session == probe_session_q) && (aged_from != STATUS_OFF));
-  a_due_configured : assert property (@(posedge clk) disable iff (rst)
+  a_due_configured : assert property (@(posedge clk) disable iff (rst !== 1'b0)
     decision_due |-> (decision_status != STATUS_OFF));
 
 endmodule

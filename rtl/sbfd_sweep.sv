@@ -197,7 +197,7 @@ module sbfd_sweep
 
   // ---------------------------------------------------------------- checks
   a_pass_whole_banks : assert property (@(posedge clk) (SESSIONS % 4) == 0);
-  a_probe_in_reserved : assert property (@(posedge clk) disable iff (rst)
+  a_probe_in_reserved : assert property (@(posedge clk) disable iff (rst !== 1'b0)
     sweep_read |-> (phase + 3'd1 == {decide_session[1:0], 1'b0}));
 
 endmodule

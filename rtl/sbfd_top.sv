@@ -454,7 +454,7 @@ module sbfd_top
       .hdr_out_your_disc (hdr_out_your_disc[slice]),
       .hdr_out_seq       (hdr_out_seq[slice]),
       .hdr_out_stamp     (hdr_out_stamp[slice]),
-      .time_now          (time_now),
+      .time_now          (time_now[TIME_BITS-1:0]),
       .cfg_req_valid     (cfg_req_valid),
       .cfg_req_write     (cfg_req_write),
       .cfg_req_all       (cfg_req_all),

@@ -1,0 +1,84 @@
+.. ===========================================================================
+.. design_review.rst : faults found in the plan and what covers them
+.. ===========================================================================
+
+=====================
+Design review record
+=====================
+
+The plan was reviewed twice before design work, by reviewers who had only the
+requirements and the plan. Each row below gives a failing case that was shown
+on the plan, its severity, the fix now in the specification, and the
+testbench run (``+test=NAME``) or flow run that covers it. The runs are
+described in tb/README.rst and the flow runs in runs/.
+
+1 First review
+==============
+
+The rows of the first review are given in the following table.
+
+==== ========================================== ======== ====================================== ==============================
+Row  Failing case                               Severity Fix                                    Covered by
+==== ========================================== ======== ====================================== ==============================
+R1   A stream of stale replies to one bank      serious  Bank b reserved when n mod 8 = 2b for  ``bank_stream``: every header
+     takes both of its macros every cycle, so            the sweep and the write buffer; the    a reply to bank 0 with the
+     the sweep never reads that bank, a dead             matcher works from check queues beside sweep running and a
+     peer is never declared down and a                   the pipeline; configuration goes       configuration write in the
+     configuration access never completes.               ahead of the matcher; a reply that     middle; latency, sweep pass,
+                                                         meets a full queue is counted.         write completion, UNCHECKED
+R2   A status written at stage 6 from a value   serious  Every change is an operation applied   ``meet``: check, visit and
+     read at stage 3 loses a sweep's ageing or           to the current value at its write      configuration on one session
+     a configuration written in between.                 cycle, with forwarding and a fixed     at every offset from -4 to +4
+                                                         same-cycle order.                      against the model
+R3   The kit's SRAM model ORs writes, and rows  serious  The project's own SRAM model replaces  ``records``: one record
+     never written read unknown, so sequence             the word; status resets to not         written twice and read back;
+     checks fail and ``desc_valid`` goes                 configured and no unit uses the        four-state runs with no
+     unknown.                                            record of a session that is not.       unknown control output
+R4   Two reports one cycle apart meet the       moderate Each slice has an 8-deep report FIFO   ``reports``: back-to-back
+     report link busy, and the second is lost            ahead of its link, with REPORT_LOSS.   matching replies against the
+     without a count.                                                                           model
+R5   A detect multiplier of 8 cannot be         moderate Status codes are not configured, down  ``multiplier``: 0, 6 and 255
+     reached by 3-bit status, so a dead peer             and up with 0 to 5 misses; the         rejected with SLVERR; a dead
+     is never declared down.                             multiplier is limited to 1 to 5.       peer at 5 goes down after
+                                                                                                exactly five probes
+R6   With ``core_clk`` at the north edge,       serious  ``core_clk`` enters on the west edge   top clock tree report, flat
+     slices 0 and 7 are clocked about 300 ps             at mid-height; the top's trunk is      timing, sign-off clocks check
+     apart, far outside the 30 ps port window.           balanced; each level's latency budget  (runs/)
+                                                         is written down.
+R7   28,000 cells fill 87% of a 220 x 25 um     serious  The band is planned at 220 x 35 um.    top placement, band
+     band before repeaters.                                                                     utilization (runs/)
+R8   The SRAM request waited behind the         serious  The matcher issues from registered     slice placement timing on the
+     1,024:1 status read and missed by 85 ps.            bank and row; status is read beside    issue and read paths (runs/)
+                                                         it and applied in cycle I + 3.
+R9   About 1,690 wires cross slice 0, not       moderate Time and configuration requests are    top global route overflow and
+     1,100.                                              shared buses; about 136 wires a        M7 use (runs/)
+                                                         slice.
+==== ========================================== ======== ====================================== ==============================
+
+2 Second review
+===============
+
+The rows of the second review are given in the following table.
+
+==== ========================================== ======== ====================================== ==============================
+Row  Failing case                               Severity Fix                                    Covered by
+==== ========================================== ======== ====================================== ==============================
+R10  With every session up and the descriptor   serious  A due bit for each session, cleared    ``oversubscribed``: every
+     port oversubscribed, round-robin frees a            when its probe is issued; a round      session up, interval of one
+     place every eight cycles and the same               sets the bits only when all are        pass, ``desc_ready`` 1; every
+     quarter of the sessions wins every pass.            clear.                                 session probed in bounded
+                                                                                                passes
+R11  A single check queue loses five replies in serious  One check queue for each bank, issue   ``bank_stream`` and
+     sixteen when replies arrive in session              oldest first from any bank that is     ``oversubscribed``: replies
+     order while the sweep uses every reserved           not reserved; loss only under a        in session order lose none
+     cycle.                                              stream to one bank, one in eight.
+R12  A reconfigured session accepts a reply to  serious  Configuration discards the session's   ``records``: a reply in flight
+     its previous owner's probe, and a reply             write-buffer records, writes an        across a disable and enable
+     before the first probe after power-up is            invalid record (sequence 0) and        is rejected; a reply before
+     checked against unknown data.                       cancels checks and probes in flight.   the first probe is rejected
+R13  ``core_rst_n`` falling just before an edge moderate Two plain flip-flops follow each       ``resets``: core reset alone
+     reaches synchronous resets inside their             reset synchronizer, so every           during a register read; SLVERR
+     setup window while a register read                  synchronous reset is asserted on an    or correct data, never wrong
+     returns, and the AXI side can take wrong            edge.                                  data with OKAY
+     data with OKAY.
+==== ========================================== ======== ====================================== ==============================
