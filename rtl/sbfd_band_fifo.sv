@@ -60,10 +60,19 @@ module sbfd_band_fifo #(
   assign head_data = storage[read_index];
 
   // ---------------------------------------------------------------- checks
-  overflow_check : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  // Checks start at the first reset, so that a random state before the
+  // reset arrives is not judged.
+  logic checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      checks_armed <= 1'b1;
+  end
+
+  overflow_check : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
     !(push && !pop && count == (INDEX_BITS + 1)'(DEPTH)));
 
-  underflow_check : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  underflow_check : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
     !(pop && count == 0));
 
 endmodule

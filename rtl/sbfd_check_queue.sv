@@ -87,16 +87,25 @@ module sbfd_check_queue #(
   end
 
   // ---------------------------------------------------------------- checks
-  no_overflow : assert property (@(posedge clk) disable iff (rst !== 1'b0) push |-> !full)
+  // Checks start at the first reset, so that a random state before the
+  // reset arrives is not judged.
+  logic checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst)
+      checks_armed <= 1'b1;
+  end
+
+  no_overflow : assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_armed) push |-> !full)
     else $error("check queue pushed while full");
 
-  no_underflow : assert property (@(posedge clk) disable iff (rst !== 1'b0) pop |-> head_valid)
+  no_underflow : assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_armed) pop |-> head_valid)
     else $error("check queue popped while empty");
 
-  no_push_on_popped_slot : assert property (@(posedge clk) disable iff (rst !== 1'b0) push && pop |-> !(|(write_slot & read_slot)))
+  no_push_on_popped_slot : assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_armed) push && pop |-> !(|(write_slot & read_slot)))
     else $error("check queue overwrote the slot it popped");
 
-  one_hot_pointers : assert property (@(posedge clk) disable iff (rst !== 1'b0) $onehot(write_slot) && $onehot(read_slot))
+  one_hot_pointers : assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_armed) $onehot(write_slot) && $onehot(read_slot))
     else $error("check queue pointer not one-hot");
 
 endmodule

@@ -119,7 +119,16 @@ module sbfd_desc_merge (
   assign desc_data  = output_data;
 
   // ---------------------------------------------------------------- checks
-  held_check : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  // Checks start at the first reset, so that a random state before the
+  // reset arrives is not judged.
+  logic checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      checks_armed <= 1'b1;
+  end
+
+  held_check : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
     desc_valid && !desc_ready |=> desc_valid && $stable(desc_data));
 
 endmodule

@@ -116,7 +116,16 @@ module sbfd_link_receiver #(
   assign item_data = {upper[read_index], lower[read_index]};
 
   // ---------------------------------------------------------------- checks
-  overflow_check : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  // Checks start at the first reset, so that a random state before the
+  // reset arrives is not judged.
+  logic checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      checks_armed <= 1'b1;
+  end
+
+  overflow_check : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
     !(first_write && taken == 3'(ENTRIES) && !pop));
 
 endmodule

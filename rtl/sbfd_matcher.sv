@@ -496,24 +496,33 @@ module sbfd_matcher
   // ======================================================================
   // Checks
   // ======================================================================
-  sweep_in_reserved_cycle : assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  // Checks start at the first reset, so that a random state before the
+  // reset arrives is not judged.
+  logic checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst)
+      checks_armed <= 1'b1;
+  end
+
+  sweep_in_reserved_cycle : assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_armed)
     sweep_read |-> reserved_next[sweep_session[1:0]])
     else $error("sweep read outside its bank's reserved cycle");
 
-  cfg_outside_reserved_cycle : assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  cfg_outside_reserved_cycle : assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_armed)
     cfg_access |-> !reserved_next[cfg_session[1:0]])
     else $error("configuration access in a reserved cycle");
 
   // A configured operation in the access cycle would need a configuration
   // access to the same bank in the cycle the check was launched.
-  no_operation_in_access : assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  no_operation_in_access : assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_armed)
     issue_valid && cfg_op_valid |-> cfg_op_session != issue_session)
     else $error("configured operation in a check's access cycle");
 
-  single_grant : assert property (@(posedge clk) disable iff (rst !== 1'b0) $onehot0(grant))
+  single_grant : assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_armed) $onehot0(grant))
     else $error("more than one bank granted");
 
-  session_in_range : assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  session_in_range : assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_armed)
     enq_valid |-> int'(enq_session) < SESSIONS)
     else $error("reply session beyond SESSIONS");
 
@@ -523,7 +532,7 @@ module sbfd_matcher
     logic [AGE_BITS-1:0] waited;
     assign waited = arrival - head_age[b];
 
-    age_in_range : assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    age_in_range : assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_armed)
       head_valid[b] |-> waited <= AGE_BITS'(2 ** (AGE_BITS - 1)))
       else $error("queued reply older than the age range");
   end

@@ -404,9 +404,18 @@ module sbfd_slice_regs
   end
 
   // ---------------------------------------------------------------- checks
-  a_one_request : assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  // Checks start at the first reset, so that a random state before the
+  // reset arrives is not judged.
+  logic checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst)
+      checks_armed <= 1'b1;
+  end
+
+  a_one_request : assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_armed)
     taken |-> (step == STEP_IDLE));
-  a_access_not_reserved : assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  a_access_not_reserved : assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_armed)
     cfg_access |-> (phase + 3'd1) != {cfg_session[1:0], 1'b0});
 
 endmodule

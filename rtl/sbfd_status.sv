@@ -315,11 +315,20 @@ module sbfd_status
   assign round_start = round_pending & all_clear;
 
   // ---------------------------------------------------------------- checks
-  a_check_follows_read : assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  // Checks start at the first reset, so that a random state before the
+  // reset arrives is not judged.
+  logic checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst)
+      checks_armed <= 1'b1;
+  end
+
+  a_check_follows_read : assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_armed)
     check_valid |-> $past(issue_valid, 2) && (check_session == match_session_r));
-  a_age_session : assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  a_age_session : assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_armed)
     age_valid |-> (age_session == probe_session_q) && (aged_from != STATUS_OFF));
-  a_due_configured : assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  a_due_configured : assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_armed)
     decision_due |-> (decision_status != STATUS_OFF));
 
 endmodule

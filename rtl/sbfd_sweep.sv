@@ -197,7 +197,16 @@ module sbfd_sweep
 
   // ---------------------------------------------------------------- checks
   a_pass_whole_banks : assert property (@(posedge clk) (SESSIONS % 4) == 0);
-  a_probe_in_reserved : assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  // Checks start at the first reset, so that a random state before the
+  // reset arrives is not judged.
+  logic checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst)
+      checks_armed <= 1'b1;
+  end
+
+  a_probe_in_reserved : assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_armed)
     sweep_read |-> (phase + 3'd1 == {decide_session[1:0], 1'b0}));
 
 endmodule

@@ -75,10 +75,19 @@ module sbfd_write_buffer #(
                     | (entry_keep && head_row == lookup_row);
 
   // ---------------------------------------------------------------- checks
-  no_overflow : assert property (@(posedge clk) disable iff (rst !== 1'b0) !(entry_keep && push_keep))
+  // Checks start at the first reset, so that a random state before the
+  // reset arrives is not judged.
+  logic checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst)
+      checks_armed <= 1'b1;
+  end
+
+  no_overflow : assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_armed) !(entry_keep && push_keep))
     else $error("write buffer pushed while full");
 
-  no_underflow : assert property (@(posedge clk) disable iff (rst !== 1'b0) pop |-> entry_valid)
+  no_underflow : assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_armed) pop |-> entry_valid)
     else $error("write buffer drained while empty");
 
 endmodule
