@@ -1,0 +1,100 @@
+# ============================================================================
+# config.mk : flow settings of the top level
+# ============================================================================
+TOP_FLOW_DIR := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
+TOP_ROOT     := $(abspath $(TOP_FLOW_DIR)/../..)
+
+# ============================================================================
+# Design
+# ============================================================================
+export DESIGN_NAME      = sbfd_top
+export DESIGN_NICKNAME  = sbfd_top
+export PLATFORM         = asap7
+
+export VERILOG_FILES    = $(sort $(wildcard $(TOP_ROOT)/rtl/*.sv))
+export SDC_FILE         = $(TOP_ROOT)/constraints/sbfd_top/func.sdc
+export TOP_SDC          = $(SDC_FILE)
+export TOP_FLOW         = $(TOP_ROOT)/flow/sbfd_top
+
+# ============================================================================
+# Slice abstract
+# ============================================================================
+# Each corner's view is written in a session of its own by the slice flow.
+TOP_SLICE_RESULTS      ?= $(TOP_ROOT)/build/sbfd_slice/results/asap7/sbfd_slice/base
+export TOP_SLICE_LEF   ?= $(TOP_SLICE_RESULTS)/sbfd_slice.lef
+export TOP_SLICE_SLOW  ?= $(TOP_SLICE_RESULTS)/sbfd_slice_slow.lib
+export TOP_SLICE_FAST  ?= $(TOP_SLICE_RESULTS)/sbfd_slice_fast.lib
+
+# ============================================================================
+# Libraries and corners
+# ============================================================================
+# LVT comes first, so flops, taps and clock buffers are LVT.
+export ASAP7_USE_VT     = LVT RVT SLVT
+export CORNER           = WC
+export CORNERS          = slow fast
+export SLOW_LIB_FILES   = $(WC_NLDM_LIB_FILES) $(TOP_SLICE_SLOW)
+export FAST_LIB_FILES   = $(BC_NLDM_LIB_FILES) $(TOP_SLICE_FAST)
+export ADDITIONAL_LEFS  = $(TOP_SLICE_LEF)
+export ADDITIONAL_LIBS  = $(TOP_SLICE_SLOW)
+export LAYER_PARASITICS_FILE = $(TOP_FLOW)/parasitics.tcl
+
+# ============================================================================
+# Floorplan
+# ============================================================================
+# Band cell area before the band first synthesizes: 28,000 cells at
+# 0.171 um2 each. The synthesized area replaces it once there is one.
+export TOP_SLICE_COUNT      = 8
+export TOP_STRIP_WIDTH      = 4.032
+export TOP_CHANNEL_HEIGHT   = 8.064
+export TOP_BAND_UTILIZATION = 62
+export TOP_BAND_PLANNED     = 4790
+export TOP_PLACE_GROWTH     = 1.05
+export PRE_FLOORPLAN_TCL    = $(TOP_FLOW)/floorplan.tcl
+export POST_FLOORPLAN_TCL   = $(TOP_FLOW)/macros.tcl
+export IO_CONSTRAINTS       = $(TOP_FLOW)/pins.tcl
+export PDN_TCL              = $(TOP_FLOW)/pdn.tcl
+export MACRO_ROWS_HALO_X    = 0.864
+export MACRO_ROWS_HALO_Y    = 0.81
+
+export MIN_ROUTING_LAYER     = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER     = M7
+export IO_PLACER_H           = M4
+export IO_PLACER_V           = M5
+
+# ============================================================================
+# Placement
+# ============================================================================
+# Port buffers are placed by hand in the edge strips, so the flow adds
+# none of its own.
+export DONT_BUFFER_PORTS   = 1
+export PLACE_DENSITY       = 0.66
+export TNS_END_PERCENT     = 100
+export TOP_PORT_BUFFER     = BUFx2_ASAP7_75t_L
+export PRE_DETAIL_PLACE_TCL = $(TOP_FLOW)/port_buffers.tcl
+
+# ============================================================================
+# Clock tree
+# ============================================================================
+# Latency budget of the core tree at SS, in ps. TOP_SLICE_INSERTION is
+# the slice's own tree up to its registers, the mean that the slice's
+# clock tree step reports. The trunk from the core_clk pin to the slices'
+# clock pins is measured, and the band's tree is trimmed to the sum.
+export TOP_SLICE_INSERTION  = 253
+export TOP_TRUNK_BUFFER     = BUFx12f_ASAP7_75t_L
+export TOP_TRIM_BUFFER      = BUFx2_ASAP7_75t_L
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL          = $(TOP_FLOW)/cts_trunk.tcl
+export POST_CTS_TCL         = $(TOP_FLOW)/cts_finish.tcl
+export CTS_BUF_LIST         = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+export HOLD_SLACK_MARGIN    = 15
+
+# ============================================================================
+# Routing and finish
+# ============================================================================
+export SKIP_REPORT_METRICS      = 1
+export ROUTING_LAYER_ADJUSTMENT = 0.25
+
+# Repair on the global routes buffered 14,600 nets as long wires and
+# took the overflow from 5,300 to 680,000 tracks, so it is left out.
+export SKIP_INCREMENTAL_REPAIR  = 1

@@ -1,0 +1,13 @@
+# ============================================================================
+# parasitics.tcl : layer values for estimated wires and the grid
+# ============================================================================
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+# The platform's clock figure is about M2's. The band's tree is routed on
+# M4 and M5, so its estimate uses M5.
+set_wire_rc -clock -layer M5
+
+# The platform gives M8 and M9 no resistance, which stops the drop
+# analysis. These are the extraction rules' figures.
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
