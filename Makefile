@@ -55,3 +55,31 @@ signoff-top: top-final
 early: $(SLICE_BUILD)/placed.def
 	$(SIGNOFF) run signoff/sbfd_slice.toml --early $(SLICE_BUILD)/placed.def \
 	  --out $(BUILD)/signoff/sbfd_slice.early
+
+# ============================================================================
+# Hand-off views
+# ============================================================================
+HANDOFF := $(BUILD)/handoff
+
+views: slice-views top-views
+	mkdir -p $(HANDOFF)/sbfd_slice $(HANDOFF)/sbfd_top
+	cp $(SLICE_BUILD)/final/sbfd_slice.gds $(SLICE_BUILD)/final/sbfd_slice.v $(HANDOFF)/sbfd_slice/
+	cp $(SLICE_RESULTS)/sbfd_slice.lef $(SLICE_RESULTS)/sbfd_slice_slow.lib \
+	   $(SLICE_RESULTS)/sbfd_slice_fast.lib $(SLICE_RESULTS)/6_final.spef $(HANDOFF)/sbfd_slice/
+	cp constraints/sbfd_slice/func.sdc $(HANDOFF)/sbfd_slice/sbfd_slice_func.sdc
+	cp constraints/sbfd_slice/shift.sdc $(HANDOFF)/sbfd_slice/sbfd_slice_shift.sdc
+	cp $(TOP_BUILD)/final/sbfd_top.gds $(TOP_BUILD)/final/sbfd_top.v $(HANDOFF)/sbfd_top/
+	cp $(TOP_RESULTS)/sbfd_top.lef $(TOP_RESULTS)/sbfd_top_slow.lib \
+	   $(TOP_RESULTS)/sbfd_top_fast.lib $(TOP_RESULTS)/6_final.spef $(HANDOFF)/sbfd_top/
+	cp constraints/sbfd_top/func.sdc $(HANDOFF)/sbfd_top/sbfd_top_func.sdc
+	cp constraints/sbfd_top/shift.sdc $(HANDOFF)/sbfd_top/sbfd_top_shift.sdc
+	python3 scripts/pin_order.py $(HANDOFF)/sbfd_slice/sbfd_slice.lef > $(HANDOFF)/sbfd_slice/sbfd_slice_pins.txt
+	python3 scripts/pin_order.py $(HANDOFF)/sbfd_top/sbfd_top.lef > $(HANDOFF)/sbfd_top/sbfd_top_pins.txt
+
+# ============================================================================
+# Layout pictures for the documents
+# ============================================================================
+picture: $(SLICE_STAMPS)/final.done
+	mkdir -p doc/images
+	LAYOUT_DEF=$(SLICE_BUILD)/final/sbfd_slice.def LAYOUT_IMAGE=doc/images/sbfd_slice.png LAYOUT_RESOLUTION=0.3 \
+	  QT_QPA_PLATFORM=offscreen openroad -exit -no_init scripts/layout_picture.tcl

@@ -1,0 +1,55 @@
+# snowdrop-sbfd
+
+snowdrop-sbfd is the seamless BFD (SBFD) reflector and initiator engine of a
+segment-routing router, on ASAP7 at 1.35 GHz. Eight identical slices sit in
+line with the chip's eight ingress pipes. Each takes one 416-bit header vector
+per cycle and returns it exactly 10 cycles later, reflected if it is an SBFD
+request to one of the engine's discriminators. Each slice also probes its 448
+sessions, checks the replies and keeps their status. A band at the north edge
+merges the slices' probe descriptors and round-trip reports, holds the
+AXI4-Lite registers and brings the time of day into the core clock domain.
+
+![Routed slice](doc/images/sbfd_slice.png)
+
+**Status: not signed off.** The open items are listed in `signoff/pending`
+and below.
+
+## Targets and results
+
+RESULTS_TABLE
+
+## Layout of the repository
+
+| Folder         | Contents |
+|----------------|----------|
+| `rtl/`         | SystemVerilog RTL, one module per file |
+| `model/`       | reference model, written from the specification |
+| `tb/`          | self-checking top-level testbench, scan and reset benches |
+| `constraints/` | SDC of each level, by mode |
+| `flow/`        | floorplan, grid, scan, clock-tree, repair and routing scripts of each level |
+| `tools/`       | the tool calls: synthesis script, make includes, notes on the tools |
+| `signoff/`     | sign-off configuration of each level, locked limits, open items |
+| `scripts/`     | the project's own checks and the CI script |
+| `doc/`         | specification, interface, design review, integration notes |
+| `runs/`        | table and records of the flow and sign-off runs |
+
+## Tools
+
+The flow needs OpenROAD-flow-scripts with its ASAP7 platform (`FLOW_HOME`),
+OpenROAD, KLayout, Verilator and the sign-off command `signoff`, which judges
+every level. The synthesis, placement and routing, simulation and equivalence
+programs, with their versions and the step that each runs, are named in
+`tools/README.rst`.
+
+## Use
+
+| Command                 | Does |
+|-------------------------|------|
+| `make test`             | the checks of every landing, as CI runs them (`.ci/run`) |
+| `make bench`            | every testbench run in Verilator |
+| `make slice-final`      | the slice from RTL to GDS; `slice-synth` to `slice-route` stop earlier |
+| `make top-final`        | the top from RTL to GDS, after the slice |
+| `make signoff`          | both levels rebuilt and signed off, with the project's own checks |
+| `make views`            | the hand-off views of both levels |
+
+Build output goes to `build/`, which may be a link to a scratch disk.
