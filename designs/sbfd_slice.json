@@ -64,7 +64,8 @@
       "+test=multiplier +seed=1",
       "+test=resets +seed=1",
       "+test=registers +seed=1",
-      "+test=oversubscribed +seed=1"
+      "+test=oversubscribed +seed=1",
+      "+test=rounds +seed=1"
     ],
     "instance": "dut.g_slice[0].u_slice"
   },

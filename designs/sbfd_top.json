@@ -85,7 +85,8 @@
       "+test=multiplier +seed=1",
       "+test=resets +seed=1",
       "+test=registers +seed=1",
-      "+test=oversubscribed +seed=1"
+      "+test=oversubscribed +seed=1",
+      "+test=rounds +seed=1"
     ]
   },
   "spec": "doc/specification.rst",

@@ -355,6 +355,12 @@ package sbfd_model_pkg;
       return '0;
     endfunction
 
+    // A configuration never takes its bank in the bank's reserved cycle, so
+    // one that falls there waits for the next cycle.
+    function longint bank_cycle(longint at, int bank);
+      return (at >= 0 && at % 8 == 2 * bank) ? at + 1 : at;
+    endfunction
+
     // A write takes effect in cycle write_cycle of this slice. Session
     // configurations also take their bank from the matcher in that cycle.
     function void schedule_write(longint write_cycle, logic [11:0] word, logic [31:0] data);
@@ -362,6 +368,8 @@ package sbfd_model_pkg;
       int        at;
       if (write_rejected(word, data))
         return;
+      if ({word, 2'b00} >= REG_CONTEXT && word[0])
+        write_cycle = bank_cycle(write_cycle, (({word, 2'b00} - REG_CONTEXT) / 8) % BANKS);
       if ({word, 2'b00} != REG_CTRL && {word, 2'b00} != REG_DISC_PREFIX &&
           {word, 2'b00} != REG_INTERVAL && {word, 2'b00} < REG_REFLECTOR)
         return;
@@ -380,7 +388,7 @@ package sbfd_model_pkg;
 
     // A context read also takes its bank for one cycle.
     function void schedule_bank_access(longint access_cycle, int bank);
-      bank_busy[bank].push_back(access_cycle);
+      bank_busy[bank].push_back(bank_cycle(access_cycle, bank));
     endfunction
 
     function bit config_between(int s, longint first, longint last);

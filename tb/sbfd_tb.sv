@@ -331,6 +331,8 @@ module sbfd_tb;
   } queued_t;
 
   localparam longint NEVER = 64'sd1 << 50;
+  localparam int     ROUND_PERIOD = 1001;
+  localparam int     ROUND_IDLE   = 40;
 
   string           test_name  = "workload";
   int              seed       = 1;
@@ -360,7 +362,8 @@ module sbfd_tb;
   bit              hold_traffic = 1'b0;
   bit              stamp_every_reply = 1'b1;
   logic [18:0]     disc_prefix = 19'h5BFD3;
-  logic [31:0]     table_disc [4];
+  logic [31:0]     table_disc [TABLE_ENTRIES];
+  int              table_entries = 4;
 
   int              stream_pipe = -1;
   int              stream_session = 4;
@@ -421,6 +424,12 @@ module sbfd_tb;
   longint          max_write_cycles = 0;
   longint          handshake_lag = 0;
   longint          probe_cycles [int][$];
+
+  // rounds of one slice, by the first probe after an idle stretch
+  int              round_slice = -1;
+  longint          round_firsts [$];
+  int              round_probes [$];
+  longint          round_last_probe = -NEVER;
 
   // ==========================================================================
   // Reporting
@@ -541,7 +550,7 @@ module sbfd_tb;
     h = random_header();
     h.meta[0]   = 1'b1;
     h.dst_port  = SBFD_PORT;
-    h.your_disc = table_disc[$urandom_range(0, 3)];
+    h.your_disc = table_disc[$urandom_range(0, table_entries - 1)];
     return h;
   endfunction
 
@@ -839,6 +848,14 @@ module sbfd_tb;
     end
     probe_count[k][s]++;
     probe_cycles[k * 1024 + s].push_back(c);
+    if (k == round_slice) begin
+      if (c - round_last_probe > ROUND_IDLE) begin
+        round_firsts.push_back(c);
+        round_probes.push_back(0);
+      end
+      round_probes[round_probes.size() - 1]++;
+      round_last_probe = c;
+    end
     last_probe[k][s] = d;
     last_probe_cycle[k][s] = c;
 
@@ -1981,26 +1998,33 @@ module sbfd_tb;
   } meet_case_t;
 
   localparam logic [31:0] MEET_DISC = 32'hC1C1_0001;
+  localparam int          MEET_IDLE = 4;
 
   // Cases of one reset epoch on slice 1, each at offsets -4 to +4 between
   // the cycles of the status operations: a, a reply's check against the
   // visit; b, a configuration against the visit; c, a configuration against
-  // a check; d, all three in one cycle. Every session carries the same
-  // reflector discriminator, so the timed writes need no staging write.
+  // a check; d, all three in one cycle; e, from -3 to +3, a disable of an
+  // idle session against the visit of an up one. Every session carries the
+  // same reflector discriminator, so the timed writes need no staging write.
   task automatic meet_epoch();
-    meet_case_t cases [$];
-    meet_case_t planned [$];
-    meet_case_t mc;
-    int         k;
-    int         s;
-    int         at;
-    longint     v0 [SESSIONS];
-    longint     a;
-    longint     t;
-    longint     c_op;
-    longint     hand;
-    longint     m;
-    header_t    h;
+    meet_case_t  cases [$];
+    meet_case_t  planned [$];
+    meet_case_t  mc;
+    int          k;
+    int          s;
+    int          at;
+    longint      v0 [SESSIONS];
+    longint      a;
+    longint      t;
+    longint      c_op;
+    longint      hand;
+    longint      m;
+    longint      first_write;
+    logic [31:0] count;
+    logic [31:0] lo;
+    logic [31:0] hi;
+    logic [1:0]  resp;
+    header_t     h;
     k = 1;
     for (int o = -4; o <= 4 + dynamic_zero; o++) begin
       mc.offset = o;
@@ -2009,6 +2033,12 @@ module sbfd_tb;
       mc.group = 1; mc.session = 100 + 16 * (o + 4);  cases.push_back(mc);
       mc.group = 2; mc.session = 20 + 8 * (o + 4);    cases.push_back(mc);
       mc.group = 3; mc.session = 240 + 16 * (o + 4);  cases.push_back(mc);
+    end
+    for (int o = -3; o <= 3 + dynamic_zero; o++) begin
+      mc.offset = o;
+      mc.group = 4;
+      mc.session = 2 + 12 * (o + 4);
+      cases.push_back(mc);
     end
 
     bring_up();
@@ -2045,15 +2075,27 @@ module sbfd_tb;
       write_at(t, slice_addr(k, context_offset(s, 1'b1)), config_word(3, 1'b1, 16'h00CC), hand);
     end
 
-    // b and d: at the second visits, in time order
+    // b, d and e: at the second visits, in time order. The reports are read
+    // only while that leaves the first timed write in time.
     wait_cycles(40);
-    drain_reports();
+    first_write = NEVER;
+    foreach (cases[i])
+      if (cases[i].group == 1 || cases[i].group == 3 || cases[i].group == 4)
+        first_write = (v0[cases[i].session] + PASS_CYCLES - 8 - cfg_latency < first_write) ?
+                      v0[cases[i].session] + PASS_CYCLES - 8 - cfg_latency : first_write;
+    reg_read(BAND_REPORT_COUNT, count, resp, 0);
+    while (count > 0 && first_write - cyc > 200) begin
+      reg_read(BAND_REPORT_LO, lo, resp, 0);
+      reg_read(BAND_REPORT_HI, hi, resp, 0);
+      match_report(lo, hi);
+      count--;
+    end
     foreach (cases[i]) begin
-      if (cases[i].group != 1 && cases[i].group != 3)
+      if (cases[i].group != 1 && cases[i].group != 3 && cases[i].group != 4)
         continue;
       mc = cases[i];
       a = v0[mc.session] + PASS_CYCLES;
-      mc.at = a + 1 + mc.offset - cfg_latency;
+      mc.at = a + ((mc.group == 4) ? 0 : 1) + mc.offset - cfg_latency;
       if (!slot_cycle(mc.at)) begin
         note($sformatf("group %0d offset %0d left to the other reset phase", mc.group, mc.offset));
         continue;
@@ -2071,8 +2113,12 @@ module sbfd_tb;
         h = reply_header(k, s, last_probe[k][s].disc, last_probe[k][s].seq);
         queue_header(k, a - 4 + planned[i].offset, h);
       end
-      write_at(planned[i].at, slice_addr(k, context_offset(s, 1'b1)), config_word(3, 1'b1, 16'h00BD),
-               hand);
+      if (planned[i].group == 4)
+        write_at(planned[i].at, slice_addr(k, context_offset(MEET_IDLE, 1'b1)),
+                 config_word(3, 1'b0, 16'h00E4), hand);
+      else
+        write_at(planned[i].at, slice_addr(k, context_offset(s, 1'b1)),
+                 config_word(3, 1'b1, 16'h00BD), hand);
     end
 
     // a: at the third visits, a reply to the second probe
@@ -2116,7 +2162,7 @@ module sbfd_tb;
     logic [31:0] value;
     logic [1:0]  resp;
     header_t     h;
-    logic [15:0] old_seq [3];
+    logic [15:0] old_seq [8][3];
     k = 3;
     power_up();
     bring_up();
@@ -2153,10 +2199,11 @@ module sbfd_tb;
     wait_cycles(80);
     check_status(k, 20);
 
-    // a reply to the probe of a session's previous owner
+    // a reply to the probe of a session's previous owner, in every slice
     for (int j = 0; j < 6 + dynamic_zero; j++) begin
-      configure(k, 300 + 4 * j + (j % 4), session_disc(k, 300), config_word(3, 1'b1, 16'(j)), 1'b0);
-      peer_answers[k][300 + 4 * j + (j % 4)] = (j < 3) ? 0 : 1;
+      configure(-1, 300 + 4 * j + (j % 4), session_disc(k, 300), config_word(3, 1'b1, 16'(j)), 1'b0);
+      for (int k2 = 0; k2 < 8 + dynamic_zero; k2++)
+        peer_answers[k2][300 + 4 * j + (j % 4)] = (j < 3) ? 0 : 1;
     end
     peer_delay_min = 16;
     peer_delay_max = 40;
@@ -2167,11 +2214,12 @@ module sbfd_tb;
       s = 300 + 4 * j + (j % 4);
       if (j < 3) begin
         // in flight across disable and enable, same reflector discriminator
-        old_seq[j] = last_probe[k][s].seq;
-        h = reply_header(k, s, last_probe[k][s].disc, last_probe[k][s].seq);
-        configure(k, s, session_disc(k, 300), config_word(3, 1'b0, 16'(j)));
-        configure(k, s, session_disc(k, 300), config_word(3, 1'b1, 16'(j)));
-        queue_header(k, cyc + 5, h);
+        for (int k2 = 0; k2 < 8 + dynamic_zero; k2++)
+          old_seq[k2][j] = last_probe[k2][s].seq;
+        configure(-1, s, session_disc(k, 300), config_word(3, 1'b0, 16'(j)));
+        configure(-1, s, session_disc(k, 300), config_word(3, 1'b1, 16'(j)));
+        for (int k2 = 0; k2 < 8 + dynamic_zero; k2++)
+          queue_header(k2, cyc + 5, reply_header(k2, s, session_disc(k, 300), old_seq[k2][j]));
         wait_cycles(30);
         check_status(k, s);
       end
@@ -2181,11 +2229,23 @@ module sbfd_tb;
     for (int j = 0; j < 3 + dynamic_zero; j++) begin
       int s;
       s = 300 + 4 * j + (j % 4);
-      h = reply_header(k, s, session_disc(k, 300), old_seq[j]);
-      queue_header(k, cyc + 5 + j, h);
+      for (int k2 = 0; k2 < 8 + dynamic_zero; k2++)
+        queue_header(k2, cyc + 5 + j, reply_header(k2, s, session_disc(k, 300), old_seq[k2][j]));
     end
     run_for(2 * PASS_CYCLES + 400);
     check_status(k, 7);
+    settle_and_check();
+
+    // replies after a core reset to the records of the last probes before it
+    core_reset();
+    bring_up();
+    for (int k2 = 0; k2 < 8 + dynamic_zero; k2++)
+      for (int j = 3; j < 6 + dynamic_zero; j++) begin
+        int s;
+        s = 300 + 4 * j + (j % 4);
+        queue_header(k2, cyc + 5 + j, reply_header(k2, s, last_probe[k2][s].disc, last_probe[k2][s].seq));
+      end
+    wait_cycles(60);
     settle_and_check();
   endtask
 
@@ -2498,6 +2558,32 @@ module sbfd_tb;
     wait_cycles(4);
   endtask
 
+  // Fills the whole reflector table with one pattern and then with its
+  // complement, reads each back and sends requests to every entry.
+  task automatic full_table();
+    logic [31:0] pattern [TABLE_ENTRIES];
+    for (int i = 0; i < TABLE_ENTRIES + dynamic_zero; i++)
+      pattern[i] = $urandom();
+    for (int pass = 0; pass < 2 + dynamic_zero; pass++) begin
+      hold_traffic = 1'b1;
+      wait_cycles(12);
+      for (int i = 0; i < TABLE_ENTRIES + dynamic_zero; i++) begin
+        table_disc[i] = (pass == 0) ? pattern[i] : ~pattern[i];
+        write_ok(slice_addr(-1, REG_REFLECTOR + 14'(8 * i)), table_disc[i]);
+        if (pass == 0)
+          write_ok(slice_addr(-1, REG_REFLECTOR + 14'(8 * i + 4)), 32'd1);
+      end
+      for (int i = 0; i < TABLE_ENTRIES + dynamic_zero; i++) begin
+        read_check(slice_addr(0, REG_REFLECTOR + 14'(8 * i)));
+        read_check(slice_addr(0, REG_REFLECTOR + 14'(8 * i + 4)));
+      end
+      wait_cycles(40);
+      table_entries = TABLE_ENTRIES;
+      hold_traffic = 1'b0;
+      wait_cycles(400);
+    end
+  endtask
+
   task automatic test_registers();
     logic [31:0] data;
     logic [1:0]  resp;
@@ -2630,6 +2716,7 @@ module sbfd_tb;
     for (int k = 0; k < 8 + dynamic_zero; k++)
       peer_answers[k][400] = -1;
     fill_mode = 2;
+    full_table();
     start_sweep();
     run_for(2 * PASS_CYCLES + 300);
     settle_and_check();
@@ -2683,6 +2770,88 @@ module sbfd_tb;
   endtask
 
   // ==========================================================================
+  // Run: every session of one slice through its statuses, rounds of odd period
+  // ==========================================================================
+  // A round that starts in cycle X sets the due bits at the end of X, so the
+  // first session it probes is visited in X + 2 when X is even and in X + 3
+  // when X is odd. With an odd period the rounds start on alternate parities,
+  // and the first probes of successive rounds lie ROUND_PERIOD + 1 and
+  // ROUND_PERIOD - 1 cycles apart in turn.
+  localparam logic [31:0] ROUND_DISC = 32'hB0D1_E500;
+
+  task automatic wait_sweep_idle(int k);
+    wait_cycles(ROUND_IDLE + 8);
+    while (cyc - round_last_probe <= ROUND_IDLE)
+      wait_cycles(ROUND_IDLE);
+  endtask
+
+  task automatic test_rounds();
+    int         k;
+    int         rounds;
+    longint     gap;
+    longint     previous_gap;
+    logic [2:0] wanted;
+    k = 0;
+    power_up();
+    bring_up();
+    for (int j = 0; j < 8 + dynamic_zero; j++)
+      models[j].exact_sweep = 1'b0;
+    desc_mode = 1;
+    round_slice = k;
+    peer_delay_min = 40;
+    peer_delay_max = 40;
+
+    // every session down and silent until the sequence passes 1024
+    write_ok(slice_addr(k, context_offset(0, 1'b0)), ROUND_DISC);
+    for (int s = 0; s < SESSIONS + dynamic_zero; s++)
+      write_ok(slice_addr(k, context_offset(s, 1'b1)), config_word(2 + s % 4, 1'b1, 16'(s ^ 16'h5A00)));
+    set_ctrl(k, CTRL_REFLECT | CTRL_MATCH | CTRL_SWEEP, 1'b0);
+    while (models[k].seq_next < 16'd1100)
+      run_for(400);
+    write_ok(slice_addr(k, REG_INTERVAL), 32'd0);
+    wait_sweep_idle(k);
+
+    // each session answered once and then left to go down, every eighth
+    // answered throughout
+    for (int s = 0; s < SESSIONS + dynamic_zero; s++)
+      peer_answers[k][s] = (s % 8 == 0) ? -1 : 1;
+    round_firsts.delete();
+    round_probes.delete();
+    write_ok(slice_addr(k, REG_INTERVAL), ROUND_PERIOD);
+    rounds = MAX_MULTIPLIER + 3;
+    while (round_firsts.size() < rounds)
+      run_for(400);
+    write_ok(slice_addr(k, REG_INTERVAL), 32'd0);
+    wait_sweep_idle(k);
+    run_for(200);
+
+    for (int i = 0; i < round_firsts.size() + dynamic_zero; i++)
+      if (round_probes[i] != SESSIONS)
+        fail($sformatf("round %0d probed %0d sessions", i, round_probes[i]));
+    previous_gap = 0;
+    for (int i = 1; i < round_firsts.size() + dynamic_zero; i++) begin
+      gap = round_firsts[i] - round_firsts[i - 1];
+      if (gap != ROUND_PERIOD - 1 && gap != ROUND_PERIOD + 1)
+        fail($sformatf("first probes of rounds %0d and %0d are %0d cycles apart, period %0d",
+                       i - 1, i, gap, ROUND_PERIOD));
+      else if (previous_gap != 0 && gap + previous_gap != 2 * ROUND_PERIOD)
+        fail($sformatf("rounds %0d to %0d: gaps %0d and %0d do not alternate", i - 2, i,
+                       previous_gap, gap));
+      previous_gap = gap;
+    end
+    for (int s = 0; s < SESSIONS + dynamic_zero; s++) begin
+      wanted = (s % 8 == 0) ? STATUS_UP0 : STATUS_DOWN;
+      if (models[k].status[s] != wanted)
+        fail($sformatf("session %0d of slice %0d at status %0d after its rounds, expected %0d",
+                       s, k, models[k].status[s], wanted));
+    end
+    for (int s = 0; s < 16 + dynamic_zero; s++)
+      check_status(k, 29 * s + 3);
+    note($sformatf("rounds: %0d rounds, sequence at %0d", round_firsts.size(), models[k].seq_next));
+    settle_and_check();
+  endtask
+
+  // ==========================================================================
   // Main
   // ==========================================================================
   initial begin
@@ -2715,7 +2884,7 @@ module sbfd_tb;
     void'($value$plusargs("seed=%d", seed));
     void'($urandom(seed));
     disc_prefix = 19'h5BFD3 ^ 19'(seed * 19'h00111);
-    for (int i = 0; i < 4 + dynamic_zero; i++)
+    for (int i = 0; i < TABLE_ENTRIES + dynamic_zero; i++)
       table_disc[i] = 32'hA5A5_0000 ^ (i << 8) ^ (seed << 20);
 
     case (test_name)
@@ -2728,6 +2897,7 @@ module sbfd_tb;
       "resets":         begin max_cycles = 40000;  test_resets();         end
       "registers":      begin max_cycles = 40000;  test_registers();      end
       "oversubscribed": begin max_cycles = 120000; test_oversubscribed(); end
+      "rounds":         begin max_cycles = 60000;  test_rounds();         end
       default:          fail($sformatf("no run named %s", test_name));
     endcase
     finish_run();
