@@ -427,23 +427,57 @@ ready outputs are 0 during a register reset.
 13 Floorplan
 ============
 
+13.1 Outline
+------------
+
 The outline is a tall rectangle, about 3.5:1. The band lies along the north
 edge, and slices 0 to 7 are stacked below it from north to south, each across
-the full width, all in R0, with channels of at most 12 um between them. Strips
-about 4 um wide at the west and east edges hold a buffer for each header port,
-in line with its slice pin. Header inputs of pipe k are on the west edge
-beside slice k and outputs on the east edge, in field order from north to
-south. ``core_clk`` enters on the west edge at mid-height, between slices 3
-and 4. The other ports are on the north edge, except the descriptor port at
-the north end of the east edge.
+the full width, all in R0, with channels of 8 um between them. Strips about
+4 um wide at the west and east edges hold a buffer for each header port, in
+line with its slice pin. Header inputs of pipe k are on the west edge beside
+slice k and outputs on the east edge, in field order from north to south.
+``core_clk`` enters on the west edge at mid-height, between slices 3 and 4.
+The other ports are on the north edge, except the descriptor port at the
+north end of the east edge.
 
-Inside a slice the SRAMs form one row along the south edge. Each bank's two
-macros face each other (MY and R0) across a pin channel of at least 14 um,
-and the four pairs are centred under the matcher. The status array lies in
-the middle, the sweep, configuration and link logic near the north edge, and
-the header pipeline runs from west to east across the slice. A slice routes
-on M1 to M6 and the top on M1 to M7, crossing the slices on M7 only. M8 and M9
-carry the top's power.
+The main sizes are derived in the following table. Lengths are rounded to the
+M4 and M5 track pitch of 0.048 um, so that slice pins fall on the top's
+tracks.
+
+============================== ============================================ ==============
+Item                           Derivation                                   Value
+============================== ============================================ ==============
+slice cells, with scan         synthesis, flops counted as scan flops       about 7,100 um2
+slice SRAMs                    8 x 16.72 x 42.00 um                         5,618 um2
+slice core                     cells x 1.075 growth x 1.01 taps, plus       230.6 x 89.4 um
+                               SRAMs, at 62%, 230.6 um wide
+slice die                      core and a 2.16 um margin                    235.0 x 93.7 um
+top width                      slice and two 4.03 um strips                 243.1 um
+slice pitch                    slice height and an 8.06 um channel          101.8 um
+band                           about 4,700 um2 with scan, x 1.05 / 62%      about 33 um tall
+die                            eight pitches and the band                   about 243 x 848 um, 3.5:1
+M7 tracks over slice 0         243.1 um / 0.064 um, less power straps       about 3,400
+wires over slice 0             links and shared buses of slices 1 to 7      about 1,100
+============================== ============================================ ==============
+
+The width of 235 um replaces the plan's 220 um. The slice's cells came out
+about 10% above the plan's estimate, and at 220 um the die would have been
+3.97:1.
+
+13.2 Inside a slice
+-------------------
+
+The SRAMs form one row along the south edge. Each bank's two macros face each
+other (MY and R0) across a pin channel of 14 um, and the four pairs are
+centred under the matcher. The status array lies in the middle, the sweep,
+configuration and link logic near the north edge, and the header pipeline
+runs from west to east across the slice. A slice routes on M1 to M6 and the
+top on M1 to M7, crossing the slices on M7 only. M8 and M9 carry the top's
+power.
+
+The slice's grid has M1 and M2 rails, M5 straps at a 2.7 um pitch and M6
+straps at 5.4 um, which are its supply pins. The M5 straps cross the SRAMs'
+M4 supply stripes with vias.
 
 14 Timing
 =========

@@ -36,9 +36,9 @@ export LAYER_PARASITICS_FILE  = $(SLICE_FLOW)/parasitics.tcl
 # are in. The clock tree and hold repair add about 1.5 points more by the
 # final layout, so the growth allowed at placement is set to land both
 # within a point of the target.
-export SLICE_WIDTH            = 220.0
+export SLICE_WIDTH            = 235.0
 export SLICE_UTILIZATION      = 62
-export SLICE_PLACE_GROWTH     = 1.06
+export SLICE_PLACE_GROWTH     = 1.075
 export SLICE_SRAM_CHANNEL     = 14.04
 
 export PRE_FLOORPLAN_TCL      = $(SLICE_FLOW)/floorplan.tcl
