@@ -25,4 +25,5 @@ s9   slice   448, one-hot     GDS          +20.7   0       +5.6   133      0    
 w1   slice   448, one-hot     sign-off     +25.4   0       +8.1   133      0     12,974    Slice sign-off
 w2   slice   48-bit time      sign-off     +19.2   0       +7.3   n/a      0     12,724    Slice sign-off
 w3   slice   M5 at 2.7 um     sign-off     +23.3   0       +6.1   n/a      0     n/a       Slice sign-off
+w4   slice   235 um wide      sign-off     +22.3   0       +7.3   n/a      0     12,785    Slice sign-off, w4
 ==== ======= ================ ============ ======= ======= ====== ======== ===== ========= ===========================
