@@ -83,3 +83,10 @@ picture: $(SLICE_STAMPS)/final.done
 	mkdir -p doc/images
 	LAYOUT_DEF=$(SLICE_BUILD)/final/sbfd_slice.def LAYOUT_IMAGE=doc/images/sbfd_slice.png LAYOUT_RESOLUTION=0.3 \
 	  QT_QPA_PLATFORM=offscreen openroad -exit -no_init scripts/layout_picture.tcl
+
+# ============================================================================
+# Flat timing across the hierarchy
+# ============================================================================
+.PHONY: flat-timing
+flat-timing:
+	sta -no_splash -exit scripts/flat_timing.tcl

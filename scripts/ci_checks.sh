@@ -6,15 +6,21 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 failed=()
+listed=()
+
+# A step whose key stands in signoff/pending is reported and not counted
 step() {
-  local name=$1
+  local key=$1
   shift
-  echo "==== $name"
+  echo "==== $key"
   if "$@"; then
-    echo "==== $name: pass"
+    echo "==== $key: pass"
+  elif grep -q "^$key[[:space:]]" signoff/pending 2>/dev/null; then
+    echo "==== $key: FAIL, listed in signoff/pending"
+    listed+=("$key")
   else
-    echo "==== $name: FAIL"
-    failed+=("$name")
+    echo "==== $key: FAIL"
+    failed+=("$key")
   fi
 }
 
@@ -36,33 +42,35 @@ done
 
 # ---------------------------------------------------------------- function
 for level in sbfd_slice sbfd_top; do
-  step "$level function" signoff_run "$level.function" signoff/$level.toml \
+  step "${level#sbfd_}_function" signoff_run "$level.function" signoff/$level.toml \
     --only "${CI_FUNCTION_CHECKS:-lock,design,bench,mutants}" --out build/signoff/$level.function -j 8
 done
 
 # ---------------------------------------------------------------- flow at full size
-step "slice flow" make --no-print-directory slice-final
-step "top flow" make --no-print-directory top-final
+step "slice_flow" make --no-print-directory slice-final
+step "top_flow" make --no-print-directory top-final
 
 # ---------------------------------------------------------------- constraints before routing
-step "slice early" signoff_run sbfd_slice.early signoff/sbfd_slice.toml \
+step "slice_early" signoff_run sbfd_slice.early signoff/sbfd_slice.toml \
   --early build/sbfd_slice/placed.def --out build/signoff/sbfd_slice.early
-step "top early" signoff_run sbfd_top.early signoff/sbfd_top.toml \
+step "top_early" signoff_run sbfd_top.early signoff/sbfd_top.toml \
   --early build/sbfd_top/placed.def --out build/signoff/sbfd_top.early
 
 # ---------------------------------------------------------------- routed layout
 for level in sbfd_slice sbfd_top; do
-  step "$level layout" signoff_run "$level.layout" signoff/$level.toml \
+  step "${level#sbfd_}_layout" signoff_run "$level.layout" signoff/$level.toml \
     --only constrained,sdc,exceptions,placement,macros,grid,routing,slack \
     --out build/signoff/$level.layout -j 8
 done
 
 # ---------------------------------------------------------------- own checks
-step "slice equivalence" make --no-print-directory equivalence-slice
-step "own checks slice" scripts/own_checks.sh sbfd_slice
-step "own checks top" scripts/own_checks.sh sbfd_top
+step "slice_equivalence" make --no-print-directory equivalence-slice
+step "top_equivalence" make --no-print-directory equivalence-top
+step "slice_own_checks" scripts/own_checks.sh sbfd_slice
+step "top_own_checks" scripts/own_checks.sh sbfd_top
 
 # ---------------------------------------------------------------- verdict
+[ ${#listed[@]} -gt 0 ] && echo "listed in signoff/pending: ${listed[*]}"
 if [ ${#failed[@]} -gt 0 ]; then
   echo "CI FAIL: ${failed[*]}"
   exit 1

@@ -17,3 +17,21 @@ sdc  = ["constraints/sbfd_top/shift.sdc"]
 [[macro]]
 name  = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.sv"]
+
+# ============================================================================
+# The hardened slice
+# ============================================================================
+[[macro]]
+name = "sbfd_slice"
+lef  = "build/sbfd_slice/results/asap7/sbfd_slice/base/sbfd_slice.lef"
+gds  = "build/sbfd_slice/final/sbfd_slice.gds"
+lib  = { slow = "build/sbfd_slice/results/asap7/sbfd_slice/base/sbfd_slice_slow.lib", typical = "build/sbfd_slice/results/asap7/sbfd_slice/base/sbfd_slice_typical.lib", fast = "build/sbfd_slice/results/asap7/sbfd_slice/base/sbfd_slice_fast.lib" }
+
+# ============================================================================
+# Scan
+# ============================================================================
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "the band's flops are swapped and stitched after the floorplan, and its chains joined to the slices'"

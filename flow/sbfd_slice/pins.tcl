@@ -60,11 +60,56 @@ if {$placed eq "NONE"} {
 # ============================================================================
 # North edge
 # ============================================================================
+# The north pins are spread across the whole edge, each group together and
+# in bit order, so that the top's wires to the band find free M7 tracks over
+# every slice. The clock pin stands at the middle of the edge.
+set north_order {desc_* rpt_* cfg_rsp_* cfg_req_* time_now* rst_n slice_id* scan_* test_mode}
+
+proc group_pins {pattern} {
+  set bits {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set name [$bterm getName]
+    if {![string match $pattern $name]} continue
+    if {[regexp {^(.*)\[(\d+)\]$} $name -> base bit]} {
+      lappend bits [list $base $bit $name]
+    } else {
+      lappend bits [list $name 0 $name]
+    }
+  }
+  set pins {}
+  foreach bit [lsort -index 0 [lsort -integer -index 1 $bits]] { lappend pins [lindex $bit 2] }
+  return $pins
+}
+
 set north {}
-foreach bterm [$block getBTerms] {
-  set name [$bterm getName]
-  if {![string match hdr_* $name] && [$bterm getSigType] ni {POWER GROUND}} {
-    lappend north $name
+foreach pattern $north_order {
+  foreach pin [group_pins $pattern] {
+    if {$pin ni $north} { lappend north $pin }
   }
 }
-set_io_pin_constraint -pin_names $north -region top:*
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {![string match hdr_* $name] && $name ne "core_clk" && $name ni $north
+      && [$bterm getSigType] ni {POWER GROUND}} {
+    error "north pin $name is in no group"
+  }
+}
+
+set edge_keep   8.0
+set first_track [expr {int(ceil(($edge_keep - $track_offset) / $track_pitch))}]
+set last_track  [expr {int(floor(($die_w - $edge_keep - $track_offset) / $track_pitch))}]
+set spacing     [expr {($last_track - $first_track) / ([llength $north] - 1)}]
+set clock_track [expr {int(round(($die_w / 2 - $track_offset) / $track_pitch))}]
+
+if {[[$block findBTerm core_clk] getFirstPinPlacementStatus] eq "NONE"} {
+  set track $first_track
+  foreach pin $north {
+    if {abs($track - $clock_track) < 2} { incr track 2 }
+    place_pin -pin_name $pin -layer M5 -location [list [expr {$track_offset + $track * $track_pitch}] $die_h] \
+      -force_to_die_boundary
+    incr track $spacing
+  }
+  place_pin -pin_name core_clk -layer M5 \
+    -location [list [expr {$track_offset + $clock_track * $track_pitch}] $die_h] -force_to_die_boundary
+  puts "Slice pins: [llength $north] north pins, every $spacing M5 tracks"
+}
