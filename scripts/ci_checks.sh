@@ -43,7 +43,7 @@ done
 # ---------------------------------------------------------------- function
 for level in sbfd_slice sbfd_top; do
   step "${level#sbfd_}_function" signoff_run "$level.function" signoff/$level.toml \
-    --only "${CI_FUNCTION_CHECKS:-lock,design,bench,mutants}" --out build/signoff/$level.function -j 8
+    --only "${CI_FUNCTION_CHECKS:-lock,design,bench,coverage,mutants}" --out build/signoff/$level.function -j 8
 done
 
 # ---------------------------------------------------------------- flow at full size

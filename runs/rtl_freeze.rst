@@ -1,0 +1,28 @@
+.. ===========================================================================
+.. rtl_freeze.rst : RTL freeze of snowdrop-sbfd
+.. ===========================================================================
+
+===========
+RTL freeze
+===========
+
+The RTL is frozen at commit 0b55aa7, whose files under rtl/ are unchanged
+since. The runs that called for RTL changes before the freeze, and the change
+each made, are given in the following table.
+
+================================= ============================================
+Run or report                     RTL change
+================================= ============================================
+first synthesis (s1)              448 sessions; one-hot status read selects
+whole sign-off w1, structure      48-bit time input at the slice
+coverage of w1, review of the     one write-buffer entry a bank
+write buffer
+whole sign-off w1, gatesim        assertions armed at their module's first
+                                  reset
+================================= ============================================
+
+From the freeze on, an RTL change needs a reason from a report, a review or a
+failing test, and coverage runs in CI with the other function checks. The
+top's timing misses (runs t1 to t9) are in the layout: the longest failing
+paths are wires from slice 7 to the band, which the plan's repeater budget
+covers, so they called for no RTL change.
