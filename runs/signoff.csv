@@ -3,15 +3,15 @@ sbfd_slice,bench_headers_per_kcycle,1000
 sbfd_slice,bench_latency_max_cycles,10
 sbfd_slice,bench_latency_min_cycles,10
 sbfd_slice,bench_sweep_pass_cycles,896
-sbfd_slice,cell_area_um2,7167.31
+sbfd_slice,cell_area_um2,7080.98
 sbfd_slice,core_area_um2,20611.8
 sbfd_slice,die_area_um2,22017.2
 sbfd_slice,excepted_endpoints,0
 sbfd_slice,exceptions,2
-sbfd_slice,hold_slack_ns,0.007336
+sbfd_slice,hold_slack_ns,0.007693
 sbfd_slice,period_ns,0.7407
-sbfd_slice,power_mw,81.9924
-sbfd_slice,setup_slack_ns,0.022281
+sbfd_slice,power_mw,82.5275
+sbfd_slice,setup_slack_ns,0.033304
 sbfd_slice,synth_cells,36537
 sbfd_slice,timed_endpoints,62124
-sbfd_slice,wire_length_um,390227
+sbfd_slice,wire_length_um,412782
