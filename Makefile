@@ -61,6 +61,12 @@ early: $(SLICE_BUILD)/placed.def
 # ============================================================================
 HANDOFF := $(BUILD)/handoff
 
+# The top's abstract and timing views, one corner a session as for the slice
+.PHONY: top-views
+top-views: $(TOP_STAMPS)/final.done
+	$(call top_flow,run RUN_SCRIPT=$(SLICE_FLOW_DIR)/views.tcl RUN_LOG_NAME_STEM=views_slow CORNERS=slow)
+	$(call top_flow,run RUN_SCRIPT=$(SLICE_FLOW_DIR)/views.tcl RUN_LOG_NAME_STEM=views_fast CORNERS=fast)
+
 views: slice-views top-views
 	mkdir -p $(HANDOFF)/sbfd_slice $(HANDOFF)/sbfd_top
 	cp $(SLICE_BUILD)/final/sbfd_slice.gds $(SLICE_BUILD)/final/sbfd_slice.v $(HANDOFF)/sbfd_slice/

@@ -16,7 +16,28 @@ and below.
 
 ## Targets and results
 
-RESULTS_TABLE
+The targets are the specification's. Slice figures are from the whole
+sign-off run w5 (SIGNOFF PASS); top figures are from the flow's run named in
+the row, since the top has not yet routed clean. The runs are recorded in
+`runs/`.
+
+| Target                         | Specification            | Slice (run w5)          | Top (run named)                      |
+|--------------------------------|--------------------------|-------------------------|--------------------------------------|
+| Clock, setup at SS with 5% OCV | 740.7 ps, slack >= 0     | +33.3 ps                | TOP_SETUP                            |
+| Hold at SS and FF              | slack >= 0               | +7.7 ps (FF)            | TOP_HOLD                             |
+| Uncertainty                    | 22 ps setup, 8 ps hold   | in the SDC              | in the SDC                           |
+| Port budgets                   | 300 / 300 / 370 / 800 / 1,400 ps | derived, 330 ps header | at mean arrival, as locked     |
+| Header latency                 | exactly 10 cycles        | 10 to 10 (bench)        | 10 to 10 (bench)                     |
+| Headers per 1,000 cycles       | at least 1,000           | 1,000 (bench)           | 1,000 (bench)                        |
+| Sweep pass                     | at most 2,048 cycles     | 896 (bench)             | 896 (bench)                          |
+| Vt mix                         | SLVT at most 35%         | 2.2%                    | TOP_VT                               |
+| Utilization                    | 62% a slice              | 62.04%                  | n/a                                  |
+| Channels                       | at most 12 um            | n/a                     | 8.06 um                              |
+| Outline                        | about 3.5:1              | 235.0 x 93.69 um        | TOP_OUTLINE                          |
+| Layers                         | slice M1-M6, top M7, power M8-M9 | M1-M6, supply pins M6 | M1-M7, grid M8-M9              |
+| Static IR drop                 | 3% a rail (0.6% slice, 2.4% top) | 0.26%           | TOP_IR                               |
+| Withdrawn SRAM shape           | none in any netlist or layout | none               | TOP_WITHDRAWN                        |
+| Cells                          | about 38,000 a slice, 28,000 band | 36,537         | TOP_CELLS                            |
 
 ## Layout of the repository
 
