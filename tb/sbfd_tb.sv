@@ -2000,17 +2000,18 @@ module sbfd_tb;
   localparam logic [31:0] MEET_DISC = 32'hC1C1_0001;
   localparam int          MEET_IDLE = 4;
 
-  // Cases of one reset epoch on slice 1, each at offsets -4 to +4 between
-  // the cycles of the status operations: a, a reply's check against the
-  // visit; b, a configuration against the visit; c, a configuration against
-  // a check; d, all three in one cycle; e, from -3 to +3, a disable of an
-  // idle session against the visit of an up one. Every session carries the
-  // same reflector discriminator, so the timed writes need no staging write.
+  // Cases of one reset epoch, each at offsets -4 to +4 between the cycles of
+  // the status operations: a, a reply's check against the visit; b, a
+  // configuration against the visit; c, a configuration against a check; d,
+  // all three in one cycle; e, from -3 to +3, a disable of an idle session
+  // against the visit of an up one. The writes are broadcast and the replies
+  // go to every pipe, so every slice meets every case in the same cycles.
+  // Every session carries the same reflector discriminator, so the timed
+  // writes need no staging write.
   task automatic meet_epoch();
     meet_case_t  cases [$];
     meet_case_t  planned [$];
     meet_case_t  mc;
-    int          k;
     int          s;
     int          at;
     longint      v0 [SESSIONS];
@@ -2024,8 +2025,6 @@ module sbfd_tb;
     logic [31:0] lo;
     logic [31:0] hi;
     logic [1:0]  resp;
-    header_t     h;
-    k = 1;
     for (int o = -4; o <= 4 + dynamic_zero; o++) begin
       mc.offset = o;
       mc.at = 0;
@@ -2042,12 +2041,13 @@ module sbfd_tb;
     end
 
     bring_up();
-    write_ok(slice_addr(k, context_offset(0, 1'b0)), MEET_DISC);
+    write_ok(slice_addr(-1, context_offset(0, 1'b0)), MEET_DISC);
     foreach (cases[i]) begin
       s = cases[i].session;
-      write_ok(slice_addr(k, context_offset(s, 1'b1)),
+      write_ok(slice_addr(-1, context_offset(s, 1'b1)),
                config_word(cases[i].group == 0 ? 1 : 3, 1'b1, 16'(i)));
-      peer_answers[k][s] = (cases[i].group == 1) ? 2 : 1;
+      for (int k2 = 0; k2 < 8 + dynamic_zero; k2++)
+        peer_answers[k2][s] = (cases[i].group == 1) ? 2 : 1;
     end
 
     // Start the sweep just ahead of a pass, after the last visit of the pass
@@ -2070,9 +2070,9 @@ module sbfd_tb;
         fail($sformatf("group 2 offset %0d fell after the session's next visit", cases[i].offset));
       c_op = t + cfg_latency;
       m = c_op - cases[i].offset - 5;
-      h = reply_header(k, s, last_probe[k][s].disc, last_probe[k][s].seq);
-      queue_header(k, m, h);
-      write_at(t, slice_addr(k, context_offset(s, 1'b1)), config_word(3, 1'b1, 16'h00CC), hand);
+      for (int k2 = 0; k2 < 8 + dynamic_zero; k2++)
+        queue_header(k2, m, reply_header(k2, s, last_probe[k2][s].disc, last_probe[k2][s].seq));
+      write_at(t, slice_addr(-1, context_offset(s, 1'b1)), config_word(3, 1'b1, 16'h00CC), hand);
     end
 
     // b, d and e: at the second visits, in time order. The reports are read
@@ -2110,14 +2110,15 @@ module sbfd_tb;
       a = v0[s] + PASS_CYCLES;
       if (planned[i].group == 3) begin
         wait_until(a - 60);
-        h = reply_header(k, s, last_probe[k][s].disc, last_probe[k][s].seq);
-        queue_header(k, a - 4 + planned[i].offset, h);
+        for (int k2 = 0; k2 < 8 + dynamic_zero; k2++)
+          queue_header(k2, a - 4 + planned[i].offset,
+                       reply_header(k2, s, last_probe[k2][s].disc, last_probe[k2][s].seq));
       end
       if (planned[i].group == 4)
-        write_at(planned[i].at, slice_addr(k, context_offset(MEET_IDLE, 1'b1)),
+        write_at(planned[i].at, slice_addr(-1, context_offset(MEET_IDLE, 1'b1)),
                  config_word(3, 1'b0, 16'h00E4), hand);
       else
-        write_at(planned[i].at, slice_addr(k, context_offset(s, 1'b1)),
+        write_at(planned[i].at, slice_addr(-1, context_offset(s, 1'b1)),
                  config_word(3, 1'b1, 16'h00BD), hand);
     end
 
@@ -2131,15 +2132,17 @@ module sbfd_tb;
       if (cyc < a - 300)
         drain_reports();
       wait_until(a - 30);
-      h = reply_header(k, s, last_probe[k][s].disc, last_probe[k][s].seq);
-      queue_header(k, a - 4 + cases[i].offset, h);
+      for (int k2 = 0; k2 < 8 + dynamic_zero; k2++)
+        queue_header(k2, a - 4 + cases[i].offset,
+                     reply_header(k2, s, last_probe[k2][s].disc, last_probe[k2][s].seq));
     end
 
     wait_until(v0[cases[32].session] + 2 * PASS_CYCLES + 300);
     set_ctrl(-1, CTRL_REFLECT | CTRL_MATCH);
     wait_cycles(300);
-    foreach (cases[i])
-      check_status(k, cases[i].session);
+    for (int k2 = 0; k2 < 8 + dynamic_zero; k2++)
+      foreach (cases[i])
+        check_status(k2, cases[i].session);
     settle_and_check();
   endtask
 
@@ -2258,6 +2261,15 @@ module sbfd_tb;
     queue_header(k, at, h);
   endtask
 
+  // The sessions of the run are configured in every slice, but only slice
+  // 5's peers answer, so the reads keep up with the reports. Bursts of two
+  // slices never overlap: the band's merge then keeps up with the links, and
+  // only the slice's report FIFO overflows.
+  task automatic burst(int k, longint base);
+    for (int i = 0; i < 28 + dynamic_zero; i++)
+      duplicate_reply(k, 200 + 9 * (i % 16), base + i);
+  endtask
+
   task automatic test_reports();
     int          k;
     int          group [16];
@@ -2268,12 +2280,13 @@ module sbfd_tb;
     logic [1:0]  resp;
     longint      base;
     longint      last_visit;
+    longint      down_visit;
     k = 5;
     power_up();
     bring_up();
     for (int j = 0; j < 16 + dynamic_zero; j++) begin
       group[j] = 200 + 9 * j;
-      configure(k, group[j], session_disc(k, group[j]), config_word(5, 1'b1, 16'(j)), 1'b0);
+      configure(-1, group[j], session_disc(k, group[j]), config_word(5, 1'b1, 16'(j)), 1'b0);
       peer_answers[k][group[j]] = -1;
     end
     configure(4, 440, session_disc(4, 440), config_word(5, 1'b1, 16'd0), 1'b0);
@@ -2291,9 +2304,7 @@ module sbfd_tb;
     drain_reports();
 
     // a burst at one reply a cycle, over all banks
-    base = cyc + 20;
-    for (int i = 0; i < 28 + dynamic_zero; i++)
-      duplicate_reply(k, group[i % 16], base + i);
+    burst(k, cyc + 20);
     wait_cycles(200);
     drain_reports();
 
@@ -2335,6 +2346,25 @@ module sbfd_tb;
     reg_read(BAND_REPORT_COUNT, value, resp, 0);
     if (value !== 32'd0)
       fail($sformatf("REPORT_COUNT %0d after the only report was read", value));
+    drain_reports();
+
+    // A down event that finds the report FIFO full, in every slice: a
+    // session answered once goes down at its third visit, in the middle of
+    // a burst.
+    for (int k2 = 0; k2 < 8 + dynamic_zero; k2++) begin
+      configure(k2, 10 + 24 * k2, session_disc(k2, 10 + 24 * k2), config_word(1, 1'b1, 16'd0), 1'b0);
+      peer_answers[k2][10 + 24 * k2] = 1;
+    end
+    for (int k2 = 0; k2 < 8 + dynamic_zero; k2++) begin
+      while (probe_count[k2][10 + 24 * k2] < 2)
+        wait_cycles(8);
+      down_visit = next_visit(10 + 24 * k2, last_probe_cycle[k2][10 + 24 * k2] + 1);
+      if (down_visit - 60 < cyc)
+        fail($sformatf("slice %0d: no time left to burst before the down event", k2));
+      wait_until(down_visit - 60);
+      burst(k2, down_visit - 24);
+    end
+    wait_cycles(200);
     drain_reports();
     wait_until(next_visit(440, cyc) + PASS_CYCLES + 200);
     settle_and_check();
@@ -2388,6 +2418,18 @@ module sbfd_tb;
     if (models[k].status[407] != STATUS_DOWN)
       fail("multiplier 5 session not down in the model after its probes went unanswered");
     note($sformatf("multiplier 5 session: %0d probes after the first", probes_after_up));
+
+    // one session of each column of the status array
+    // A slice keeps the session and enable of its last configuration access
+    // until the next one, and a round start writes every row group. Each
+    // configuration is held through a round start with no other slice access.
+    for (int c = 0; c < 8 + dynamic_zero; c++) begin
+      configure(-1, 8 * (6 * c + 5) + c, session_disc(k, 8 * (6 * c + 5) + c),
+                config_word(3, 1'b1, 16'(c)), 1'b1);
+      for (int k2 = 0; k2 < 8 + dynamic_zero; k2++)
+        peer_answers[k2][8 * (6 * c + 5) + c] = -1;
+      run_for(PASS_CYCLES + 100);
+    end
     settle_and_check();
   endtask
 
@@ -2728,6 +2770,8 @@ module sbfd_tb;
   task automatic test_oversubscribed();
     longint stream_start;
     int     never;
+    longint taken;
+    bit     silent;
     power_up();
     bring_up(PASS_CYCLES);
     for (int k = 0; k < 8 + dynamic_zero; k++)
@@ -2766,6 +2810,19 @@ module sbfd_tb;
                    descriptors_taken, longest_gap));
     if (models[0].counters[CNT_UNCHECKED] != 0)
       fail("model lost replies spread over the banks");
+
+    // rounds stopped
+    // The round in progress and one pending round may still probe, so the
+    // port must fall silent within about ten passes and stay so for a pass.
+    write_ok(slice_addr(-1, REG_INTERVAL), 32'd0);
+    silent = 1'b0;
+    for (int i = 0; i < 12 + dynamic_zero && !silent; i++) begin
+      taken = descriptors_taken;
+      run_for(PASS_CYCLES + 64);
+      silent = descriptors_taken == taken;
+    end
+    if (!silent)
+      fail("probes still issued twelve passes after INTERVAL was set to 0");
     settle_and_check(1'b0);
   endtask
 
@@ -2892,7 +2949,7 @@ module sbfd_tb;
       "bank_stream":    begin max_cycles = 30000;  test_bank_stream();    end
       "meet":           begin max_cycles = 60000;  test_meet();           end
       "records":        begin max_cycles = 30000;  test_records();        end
-      "reports":        begin max_cycles = 30000;  test_reports();        end
+      "reports":        begin max_cycles = 60000;  test_reports();        end
       "multiplier":     begin max_cycles = 40000;  test_multiplier();     end
       "resets":         begin max_cycles = 40000;  test_resets();         end
       "registers":      begin max_cycles = 40000;  test_registers();      end
