@@ -9,3 +9,12 @@
 top_synthesis = $(SYNTH_EXE) --run-record $(2)/synth.run.json \
                 $(1)/tools/top_synth.tcl $(1) $(2) $(TOOL_THREADS) $(4) \
                 >$(3) 2>&1
+
+# ============================================================================
+# Router settings
+# ============================================================================
+# Sourced by the layout after each stage loads its design.
+TOP_ROUTING_TCL = $(TOP_ROOT)/tools/top_routing.tcl
+
+# Sourced by the final report ahead of extraction.
+TOP_EXTRACTION_TCL = $(TOP_ROOT)/tools/top_extraction.tcl

@@ -1,0 +1,62 @@
+# ============================================================================
+# top_routing.tcl : router settings for the top's long nets
+# ============================================================================
+# The flow sources this file after each stage loads its design. The
+# settings are kept in the database, so a later stage that reads them
+# again changes nothing.
+
+set block [ord::get_db_block]
+
+# ============================================================================
+# Crosstalk buffering
+# ============================================================================
+# No limit asks for it, and on the wires over the slices it added 41,000
+# buffers at global route and overflowed the channels.
+set_signoff_parts -noise_cures 0
+
+# ============================================================================
+# Band to slice nets
+# ============================================================================
+# Nets with a pin on a slice and a pin in the band or on another slice run
+# up to 720 um over the stack. Without a layer, repair estimates them with
+# the platform's average signal RC and strings small buffers along them;
+# on M7, with a repeater in each channel, they take 250 to 300 ps. Header
+# nets stay on their own M4 track to the edge strip, and core_clk belongs
+# to the trunk. Over the slices only M7 is open, so the long runs stay
+# there. M4 and M5 are allowed too: with M6 as the only other layer,
+# the repeaters' connections in the channels left 172,000 of 264,000
+# detailed routing violations on M6.
+set long_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND CLOCK}} continue
+  set slices {}
+  set others 0
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] getName] eq "sbfd_slice"} {
+      set pin [[$iterm getMTerm] getName]
+      if {[string match hdr_* $pin] || $pin eq "core_clk"} { set slices {}; break }
+      lappend slices [$inst getName]
+    } else {
+      incr others
+    }
+  }
+  if {[llength $slices] && ($others || [llength [lsort -unique $slices]] > 1 || [llength [$net getBTerms]])} {
+    lappend long_nets [$net getName]
+  }
+}
+set_net_routing -layers M4-M7 [get_nets $long_nets]
+puts "Top routing: [llength $long_nets] band to slice nets on M4 to M7"
+
+# ============================================================================
+# Repair settings
+# ============================================================================
+# Late long nets keep the next track free where tracks are left, which
+# takes coupling off them without a wider wire.
+set_opt_config -wide_late_nets 1
+
+# The band sits at 62% and the channels have room, so area is cheap
+# against period here. At the default price repair after the clock tree
+# stopped at -79 ps with its remaining steps priced above their gain; a
+# further setup repair at 20 took that layout to -8 ps for 0.1% more area.
+set_opt_config -area_per_period 20
