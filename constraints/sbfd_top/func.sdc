@@ -120,6 +120,19 @@ set core_chains [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3]}]
 
 set_input_delay  {*}$core_outside -max 0 $test_inputs
 set_input_delay  {*}$core_outside -min 0 $test_inputs
+
+# The tester changes scan_en while it clocks the chains at the shift rate,
+# at least four core cycles before a capture edge, so scan_en takes four
+# core cycles (two AXI cycles) here and keeps its hold check at the launch
+# edge. Into the time-of-day flops it is a crossing, bound to the same
+# four core cycles.
+set_multicycle_path -setup 4     -from [get_ports scan_en] -to [get_clocks core_clk]
+set_multicycle_path -hold  3     -from [get_ports scan_en] -to [get_clocks core_clk]
+set_multicycle_path -setup 2     -from [get_ports scan_en] -to [get_clocks axi_clk]
+set_multicycle_path -hold -end 1 -from [get_ports scan_en] -to [get_clocks axi_clk]
+set_max_delay 2962.8 -ignore_clock_latency -from [get_ports scan_en] \
+  -to [get_clocks tod_clk]
+
 set_output_delay {*}$core_outside -max 0 $core_chains
 set_output_delay {*}$core_outside -min 0 $core_chains
 

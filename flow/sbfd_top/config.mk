@@ -24,6 +24,7 @@ TOP_SLICE_RESULTS      ?= $(TOP_ROOT)/build/sbfd_slice/results/asap7/sbfd_slice/
 export TOP_SLICE_LEF   ?= $(TOP_SLICE_RESULTS)/sbfd_slice.lef
 export TOP_SLICE_SLOW  ?= $(TOP_SLICE_RESULTS)/sbfd_slice_slow.lib
 export TOP_SLICE_FAST  ?= $(TOP_SLICE_RESULTS)/sbfd_slice_fast.lib
+export TOP_SLICE_GDS   ?= $(TOP_ROOT)/build/sbfd_slice/final/sbfd_slice.gds
 
 # ============================================================================
 # Libraries and corners
@@ -36,16 +37,18 @@ export SLOW_LIB_FILES   = $(WC_NLDM_LIB_FILES) $(TOP_SLICE_SLOW)
 export FAST_LIB_FILES   = $(BC_NLDM_LIB_FILES) $(TOP_SLICE_FAST)
 export ADDITIONAL_LEFS  = $(TOP_SLICE_LEF)
 export ADDITIONAL_LIBS  = $(TOP_SLICE_SLOW)
+export ADDITIONAL_GDS   = $(TOP_SLICE_GDS)
 export LAYER_PARASITICS_FILE = $(TOP_FLOW)/parasitics.tcl
 
 # ============================================================================
 # Floorplan
 # ============================================================================
+export TOP_SLICE_COUNT      = 8
+export TOP_STRIP_WIDTH      = 6.048
+export TOP_CHANNEL_HEIGHT   = 8.064
+
 # Band cell area before the band first synthesizes: 28,000 cells at
 # 0.171 um2 each. The synthesized area replaces it once there is one.
-export TOP_SLICE_COUNT      = 8
-export TOP_STRIP_WIDTH      = 4.032
-export TOP_CHANNEL_HEIGHT   = 8.064
 export TOP_BAND_UTILIZATION = 62
 export TOP_BAND_PLANNED     = 4790
 export TOP_PLACE_GROWTH     = 1.05
@@ -67,11 +70,13 @@ export IO_PLACER_V           = M5
 # ============================================================================
 # Port buffers are placed by hand in the edge strips, so the flow adds
 # none of its own.
-export DONT_BUFFER_PORTS   = 1
-export PLACE_DENSITY       = 0.66
-export TNS_END_PERCENT     = 100
-export TOP_PORT_BUFFER     = BUFx2_ASAP7_75t_L
-export PRE_DETAIL_PLACE_TCL = $(TOP_FLOW)/port_buffers.tcl
+export DONT_BUFFER_PORTS     = 1
+export PLACE_DENSITY         = 0.66
+export TNS_END_PERCENT       = 100
+export TOP_PORT_BUFFER       = BUFx2_ASAP7_75t_L
+export TOP_HEADER_BUFFER     = BUFx6f_ASAP7_75t_L
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/scan_stitch.tcl
+export PRE_DETAIL_PLACE_TCL  = $(TOP_FLOW)/port_buffers.tcl
 
 # ============================================================================
 # Clock tree
@@ -80,14 +85,19 @@ export PRE_DETAIL_PLACE_TCL = $(TOP_FLOW)/port_buffers.tcl
 # the slice's own tree up to its registers, the mean that the slice's
 # clock tree step reports. The trunk from the core_clk pin to the slices'
 # clock pins is measured, and the band's tree is trimmed to the sum.
-export TOP_SLICE_INSERTION  = 253
+export TOP_SLICE_INSERTION  = 223
 export TOP_TRUNK_BUFFER     = BUFx12f_ASAP7_75t_L
 export TOP_TRIM_BUFFER      = BUFx2_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL          = $(TOP_FLOW)/cts_trunk.tcl
 export POST_CTS_TCL         = $(TOP_FLOW)/cts_finish.tcl
 export CTS_BUF_LIST         = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
-export HOLD_SLACK_MARGIN    = 15
+# Hold margin on top of the SDC's 8 ps of uncertainty. At 15 ps nearly
+# every header output took a hold buffer, 5,800 in all, which crowded the
+# channel ends beside the strips. The header nets' hold buffers now stand
+# in the strips, which are 6 um wide to give them room in line with their
+# pins.
+export HOLD_SLACK_MARGIN    = 5
 
 # ============================================================================
 # Routing and finish
@@ -95,6 +105,18 @@ export HOLD_SLACK_MARGIN    = 15
 export SKIP_REPORT_METRICS      = 1
 export ROUTING_LAYER_ADJUSTMENT = 0.25
 
-# Repair on the global routes buffered 14,600 nets as long wires and
-# took the overflow from 5,300 to 680,000 tracks, so it is left out.
-export SKIP_INCREMENTAL_REPAIR  = 1
+# Global routing may still end over capacity in the channels. It goes on
+# to detailed routing, whose report then shows those places, rather than
+# stopping at the first route.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 \
+                           -allow_congestion -verbose
+
+# Repair after global routing gained 28 ps, but its new hold buffers
+# join no group, so those of the header nets stood outside the strips.
+export SKIP_INCREMENTAL_REPAIR = 1
+
+# Detailed routing is bounded, so that a layout that does not close still
+# reaches the final stage with its violations reported.
+export DETAILED_ROUTE_ARGS = -droute_end_iter 64 -verbose 1 -drc_report_iter_step 5 \
+                             -droute_time_limit 780
+

@@ -46,7 +46,9 @@ proc trim_buffer {net name cell reach} {
 # The band's core registers must see the slices' clock pin latency plus
 # the slice's own insertion delay to its registers. Trim buffers go behind
 # the band tap while the band is early, and behind all eight leaves alike
-# while it is late, until the two are within 10 ps at SS.
+# while it is late, until the two are within 10 ps at SS. A leaf trim
+# drives the half pitch of wire to its slice pin, where a BUFx2 left
+# 150 ps of slew, so it is a trunk buffer.
 set slice_pins {}
 set leaf_nets {}
 foreach inst [$block getInsts] {
@@ -67,7 +69,7 @@ while {$step < 24} {
   if {$gap > 0} {
     set band_root [trim_buffer $band_root clk_band_trim$step $::env(TOP_TRIM_BUFFER) 0.0]
   } else {
-    set leaf_nets [lmap net $leaf_nets { trim_buffer $net clk_leaf_trim$step $::env(TOP_TRIM_BUFFER) 0.0 }]
+    set leaf_nets [lmap net $leaf_nets { trim_buffer $net clk_leaf_trim$step $::env(TOP_TRUNK_BUFFER) 0.0 }]
   }
   incr step
 }
@@ -78,7 +80,8 @@ while {$step < 24} {
 # axi_clk is timed together with core_clk, so its registers are brought
 # to the band's core latency at the root of their tree: first by trunk
 # buffers a pitch apart across the band, each worth a trunk stage, then
-# by small buffers beside the root.
+# by trunk buffers beside the root. The last of these drives the wire to
+# the tree, where a BUFx2 left 224 ps of slew.
 set axi_port_buffer [[lindex [[[$block findBTerm axi_clk] getNet] getITerms] 0] getInst]
 set axi_root [[$axi_port_buffer findITerm Y] getNet]
 
@@ -89,7 +92,7 @@ while {$step < 24 && [llength $axi_pins]} {
   if {$gap > 120.0} {
     set axi_root [trim_buffer $axi_root clk_axi_hop$step $::env(TOP_TRUNK_BUFFER) $::top_trunk_pitch]
   } else {
-    set axi_root [trim_buffer $axi_root clk_axi_trim$step $::env(TOP_TRIM_BUFFER) 0.0]
+    set axi_root [trim_buffer $axi_root clk_axi_trim$step $::env(TOP_TRUNK_BUFFER) 0.0]
   }
   incr step
 }
@@ -108,14 +111,272 @@ puts [format "Clock budget: band core registers %.1f ps, AXI registers %.1f ps, 
 report_clock_skew
 
 # ============================================================================
+# Band to slice repeaters
+# ============================================================================
+# Placement's repairs string small buffers and inverter pairs along the
+# band to slice nets, and legalizing spreads them over the channels: one
+# bit of cfg_req_wdata ran down the stack, back up the west edge and down
+# again through 20 buffers to slice 7, and slice 7's desc_data ran up the
+# east edge through inverters. Every unfixed buffer and inverter pair
+# between a slice's north pins and the logic that drives or reads them is
+# taken out, and the nets are buffered again on their own layers.
+proc only_load {net driver} {
+  if {$net eq "NULL" || [llength [$net getBTerms]]} { return "" }
+  set loads [lsearch -all -inline -not [$net getITerms] $driver]
+  if {[llength $loads] != 1} { return "" }
+  lindex $loads 0
+}
+
+proc unfixed {inst pattern} {
+  expr {[string match $pattern [[$inst getMaster] getName]] && ![$inst isDoNotTouch]}
+}
+
+proc chain_repeaters {net seen buffers pairs} {
+  upvar $seen visited $buffers found_buffers $pairs found_pairs
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set name [$inst getName]
+    if {[info exists visited($name)]} continue
+    set visited($name) 1
+    set next {}
+    if {[unfixed $inst BUF*]} {
+      lappend found_buffers $name
+      set next [list [[$inst findITerm A] getNet] [[$inst findITerm Y] getNet]]
+    } elseif {[unfixed $inst INV*]} {
+      # An inverter pair counts when its middle net joins the two alone.
+      set output [$inst findITerm Y]
+      set load   [only_load [$output getNet] $output]
+      if {$load ne "" && [unfixed [$load getInst] INV*] && [[$load getMTerm] getName] eq "A"
+          && ![info exists visited([[$load getInst] getName])]} {
+        set other [$load getInst]
+        set visited([$other getName]) 1
+        lappend found_pairs [list $inst $other]
+        set next [list [[$inst findITerm A] getNet] [[$other findITerm Y] getNet]]
+      } else {
+        set input [[$inst findITerm A] getNet]
+        set driver [$input getFirstOutput]
+        if {$driver ne "NULL" && [unfixed [$driver getInst] INV*]
+            && [only_load $input $driver] ne "" && ![info exists visited([[$driver getInst] getName])]} {
+          set other [$driver getInst]
+          set visited([$other getName]) 1
+          lappend found_pairs [list $other $inst]
+          set next [list [[$other findITerm A] getNet] [[$inst findITerm Y] getNet]]
+        }
+      }
+    }
+    foreach step $next {
+      if {$step ne "NULL" && $step ne $net} { chain_repeaters $step visited found_buffers found_pairs }
+    }
+  }
+}
+
+array set visited {}
+set stripped_buffers {}
+set stripped_pairs {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "sbfd_slice"} continue
+  foreach iterm [$inst getITerms] {
+    set pin [[$iterm getMTerm] getName]
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [string match hdr_* $pin] || $pin eq "core_clk"} continue
+    if {[$net getSigType] in {POWER GROUND}} continue
+    chain_repeaters $net visited stripped_buffers stripped_pairs
+  }
+}
+
+# An inverter pair goes by moving the loads of its output net to its
+# input net, or the pins of its input net to its output net where a load
+# is a port buffer under dont_touch. A pair between two such cells stays.
+proc movable {iterms} {
+  foreach iterm $iterms {
+    if {[[$iterm getInst] isDoNotTouch]} { return 0 }
+  }
+  return 1
+}
+
+set kept_pairs 0
+foreach pair $stripped_pairs {
+  lassign $pair first second
+  set input  [[$first findITerm A] getNet]
+  set middle [[$first findITerm Y] getNet]
+  set output [[$second findITerm Y] getNet]
+  set loads  [lsearch -all -inline -not [$output getITerms] [$second findITerm Y]]
+  set pins   [lsearch -all -inline -not [$input getITerms] [$first findITerm A]]
+  if {[llength [$output getBTerms]] == 0 && [movable $loads]} {
+    set moving $loads
+    set target $input
+    set emptied $output
+  } elseif {[llength [$input getBTerms]] == 0 && [movable $pins]} {
+    set moving $pins
+    set target $output
+    set emptied $input
+  } else {
+    incr kept_pairs
+    continue
+  }
+  foreach iterm $moving {
+    $iterm disconnect
+    $iterm connect $target
+  }
+  odb::dbInst_destroy $first
+  odb::dbInst_destroy $second
+  odb::dbNet_destroy $middle
+  odb::dbNet_destroy $emptied
+}
+puts "Band to slice repeaters: [llength $stripped_buffers] buffers and [expr {[llength $stripped_pairs] - $kept_pairs}] inverter pairs taken out"
+if {[llength $stripped_buffers]} {
+  remove_buffers {*}$stripped_buffers
+}
+
+# Left to repair, the new repeaters followed each net's bend: the links
+# of all eight slices climbed the channels' east ends toward the
+# descriptor and report receivers, 3,000 cells deep, and detailed routing
+# found more nets than tracks there. So each link gets trunk buffers in
+# every second channel straight above its slice pin, about 220 um apart
+# on M7, and turns toward the band's logic only inside the band. A bus
+# shared by all slices gets one such trunk, each buffer tapping the two
+# slices below it.
+set micron [$block getDefUnits]
+set channel_y {}
+set slice_of  {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "sbfd_slice"} continue
+  regexp {\[(\d+)\\?\]} [$inst getName] -> index
+  dict set channel_y $index [expr {[[$inst getBBox] yMax] / double($micron) + $::env(TOP_CHANNEL_HEIGHT) / 2.0}]
+  dict set slice_of [$inst getName] $index
+}
+set last_slice [expr {$::env(TOP_SLICE_COUNT) - 1}]
+
+proc pin_x {iterm} {
+  set box [$iterm getBBox]
+  expr {([$box xMin] + [$box xMax]) / 2.0 / [[ord::get_db_block] getDefUnits]}
+}
+
+proc link_repeater {loads x y} {
+  set buffer [insert_buffer -buffer_cell $::env(TOP_TRUNK_BUFFER) \
+    -load_pins [lmap pin $loads { sta::db_to_sta_pin $pin }] \
+    -location [list $x $y] -buffer_name link_repeater -net_name link_net]
+  set inst [[ord::get_db_block] findInst [get_full_name $buffer]]
+  lappend ::top_link_repeaters [$inst getName]
+  $inst findITerm A
+}
+
+set ::top_link_repeaters {}
+set planned {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "sbfd_slice"} continue
+  foreach iterm [$inst getITerms] {
+    set pin [[$iterm getMTerm] getName]
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [regexp {^(hdr_|core_clk|scan_in|scan_out|slice_id|test_mode)} $pin]} continue
+    if {[$net getSigType] in {POWER GROUND} || [dict exists $planned [$inst getName]/$pin]} continue
+
+    set slice_pins {}
+    set others {}
+    foreach load [$net getITerms] {
+      set owner [[$load getInst] getName]
+      if {[dict exists $slice_of $owner]} {
+        dict set slice_pins [dict get $slice_of $owner] $load
+        dict set planned $owner/[[$load getMTerm] getName] 1
+      } else {
+        lappend others $load
+      }
+    }
+    set x [pin_x $iterm]
+
+    if {[dict size $slice_pins] > 1} {
+      # Shared bus: the buffer in channel j feeds slices j and j + 1 and
+      # the buffer two channels down. A buffer that placement's repairs
+      # left under constraints may split a bus, so each part gets its own.
+      set below ""
+      for {set j [expr {$last_slice - 1}]} {$j >= 0} {incr j -2} {
+        set loads {}
+        foreach k [list $j [expr {$j + 1}]] {
+          if {[dict exists $slice_pins $k]} { lappend loads [dict get $slice_pins $k] }
+        }
+        if {$below ne ""} { lappend loads $below }
+        if {![llength $loads]} continue
+        set below [link_repeater $loads $x [dict get $channel_y $j]]
+      }
+    } elseif {[$iterm isOutputSignal]} {
+      # Slice to band: buffers from the band side first, each taking the
+      # one before it as its load.
+      if {![llength $others]} continue
+      set k [dict get $slice_of [$inst getName]]
+      set loads $others
+      for {set j [expr {$k % 2}]} {$j <= $k} {incr j 2} {
+        set loads [list [link_repeater $loads $x [dict get $channel_y $j]]]
+      }
+    } else {
+      # Band to slice: buffers from the slice pin up.
+      set k [dict get $slice_of [$inst getName]]
+      set loads [list $iterm]
+      for {set j $k} {$j >= 0} {incr j -2} {
+        set loads [list [link_repeater $loads $x [dict get $channel_y $j]]]
+      }
+    }
+  }
+}
+set_dont_touch [get_cells $::top_link_repeaters]
+puts "Band to slice repeaters: [llength $::top_link_repeaters] trunk buffers on [dict size $planned] slice pins"
+
+detailed_placement
+repair_design
+detailed_placement
+estimate_parasitics -placement
+
+# ============================================================================
 # Repair at both corners
 # ============================================================================
-# Repair moves buffers that are under dont_touch, so the trunk and trim
-# buffers are made firm first, where legalizing left them.
-foreach name $::top_trunk_cells {
+# Repair moves buffers that are under dont_touch, so the trunk, trim and
+# link buffers are made firm first, where legalizing left them.
+foreach name [concat $::top_trunk_cells $::top_link_repeaters] {
   [$block findInst $name] setPlacementStatus FIRM
 }
 
 repair_timing -setup_margin 0 -hold_margin $::env(HOLD_SLACK_MARGIN) -repair_tns $::env(TNS_END_PERCENT)
+
+# ============================================================================
+# Header hold buffers
+# ============================================================================
+# Hold repair buffers the header nets between the ports and the slice
+# pins. Left outside the strips, those buffers stood in the channel ends
+# and their wires detoured there on M5 and M7, so they join the strips'
+# group and are legalized in line with their pins.
+proc header_buffers {net seen} {
+  upvar $seen visited
+  foreach iterm [$net getITerms] {
+    if {![regexp {^(BUF.*|sbfd_slice)$} [[[$iterm getInst] getMaster] getName]]} { return {} }
+  }
+  set found {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set name [$inst getName]
+    if {[info exists visited($name)] || ![string match BUF* [[$inst getMaster] getName]]} continue
+    set visited($name) 1
+    if {![$inst isDoNotTouch] && [$inst getGroup] eq "NULL"} { lappend found $inst }
+    foreach pin {A Y} {
+      set next [[$inst findITerm $pin] getNet]
+      if {$next ne "NULL" && $next ne $net} { lappend found {*}[header_buffers $next visited] }
+    }
+  }
+  return $found
+}
+
+set strips [$block findGroup strips]
+array unset visited
+set header_hold 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "sbfd_slice"} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ![string match hdr_* [[$iterm getMTerm] getName]]} continue
+    foreach buffer [header_buffers $net visited] {
+      $strips addInst $buffer
+      incr header_hold
+    }
+  }
+}
+puts "Header hold buffers: $header_hold moved into the edge strips"
 detailed_placement
 check_placement -verbose

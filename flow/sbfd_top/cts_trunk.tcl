@@ -136,13 +136,22 @@ puts "Clock trunk: [llength $trunk_cells] buffers, pitch [format %.3f $pitch] um
 # ============================================================================
 # The band's core tree grows from the tap, and the AXI and time-of-day
 # trees from their port buffers. A net behind a clock gate gets a tree
-# only when it is listed too.
-set tree_nets [list [[$tap findITerm Y] getNet]]
+# only when it is listed, and listed together with the roots its branch
+# is not balanced against them: the gated registers came 150 ps after the
+# free ones. So the gated trees are built first, and the roots' trees
+# then take the gates' own insertion delay into account.
+set gated_nets {}
 foreach inst [$block getInsts] {
   if {[string match ICG* [[$inst getMaster] getName]]} {
-    lappend tree_nets [[$inst findITerm GCLK] getNet]
+    lappend gated_nets [[[$inst findITerm GCLK] getNet] getName]
   }
 }
+set tree_args [list -sink_clustering_enable -repair_clock_nets -buf_list $::env(CTS_BUF_LIST) -max_skew 20]
+if {[llength $gated_nets]} {
+  clock_tree_synthesis {*}$tree_args -clk_nets $gated_nets
+}
+
+set root_nets [list [[$tap findITerm Y] getNet]]
 foreach port {axi_clk tod_clk} {
   set net [[$block findBTerm $port] getNet]
   set root $net
@@ -150,9 +159,7 @@ foreach port {axi_clk tod_clk} {
     set output [[$iterm getInst] findITerm Y]
     if {$output ne "NULL"} { set root [$output getNet] }
   }
-  lappend tree_nets $root
+  lappend root_nets $root
 }
 
-set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets \
-  -buf_list $::env(CTS_BUF_LIST) -max_skew 20 \
-  -clk_nets [lmap net $tree_nets { $net getName }]]
+set ::env(CTS_ARGS) [concat $tree_args -clk_nets [list [lmap net $root_nets { $net getName }]]]

@@ -1,5 +1,5 @@
 # ============================================================================
-# macros.tcl : slice stack, band fence and edge strips
+# macros.tcl : scan swap, slice stack, band fence and edge strips
 # ============================================================================
 # Slice k is named by its generate index and stands k pitches below the
 # band, slice 7 on the south edge.
@@ -16,6 +16,13 @@ set grid    [expr {round(0.048 * $micron)}]
 set count   $::env(TOP_SLICE_COUNT)
 set strip   [expr {round($::env(TOP_STRIP_WIDTH) * $micron)}]
 set pitch   [expr {int(ceil(($slice_h + $::env(TOP_CHANNEL_HEIGHT) * $micron) / $grid)) * $grid}]
+
+# ============================================================================
+# Scan swap
+# ============================================================================
+# The scan flops replace the plain ones before the band fence is drawn, so
+# that the fence takes them in.
+source $::env(TOP_FLOW)/scan_swap.tcl
 
 # ============================================================================
 # Slices

@@ -11,3 +11,13 @@ set_wire_rc -clock -layer M5
 # analysis. These are the extraction rules' figures.
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
+
+# ============================================================================
+# Router settings
+# ============================================================================
+# Layers of the band to slice nets and the repair settings come from the
+# tool hook named by TOP_ROUTING_TCL, since they use commands that only
+# the router has.
+if {[info exists ::env(TOP_ROUTING_TCL)] && [ord::get_db_block] ne "NULL"} {
+  source $::env(TOP_ROUTING_TCL)
+}

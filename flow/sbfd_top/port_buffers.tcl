@@ -11,7 +11,6 @@ set die    [$block getDieArea]
 set die_w  [expr {[$die xMax] / double($micron)}]
 set die_h  [expr {[$die yMax] / double($micron)}]
 set strip  $::env(TOP_STRIP_WIDTH)
-set cell   $::env(TOP_PORT_BUFFER)
 
 set strips [$block findGroup strips]
 set band   [$block findGroup band]
@@ -28,6 +27,17 @@ foreach bterm [$block getBTerms] {
   set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $micron}]
   set x [expr {min(max($x, $strip / 2), $die_w - $strip / 2)}]
   set y [expr {min($y, $die_h - 1.0)}]
+
+  # Each slice header input carries 20 fF, on which the plain port
+  # buffer took 72 ps of the 30 ps that the slice's budget leaves. The
+  # AXI and time-of-day clocks drive their trees from their port buffers.
+  if {[string match p*_hdr_in_* $name]} {
+    set cell $::env(TOP_HEADER_BUFFER)
+  } elseif {$name in {axi_clk tod_clk}} {
+    set cell $::env(TOP_TRUNK_BUFFER)
+  } else {
+    set cell $::env(TOP_PORT_BUFFER)
+  }
 
   regsub -all {[][]} $name _ stem
   set buffer [insert_buffer -buffer_cell $cell -net [$net getName] -location [list $x $y] \

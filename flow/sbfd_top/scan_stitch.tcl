@@ -1,0 +1,166 @@
+# ============================================================================
+# scan_stitch.tcl : band scan segments stitched by location
+# ============================================================================
+# Core chains 0 to 3 take the band's core flops ahead of slice 0, so each
+# runs scan_in[j], band segment j, slices 0 to 7, scan_out[j]. Chain 4
+# takes the AXI flops and chain 5 the time-of-day flops, each between its
+# own ports. No chain leaves its clock domain. SDFH has only QN, so every
+# link inverts.
+
+set block  [ord::get_db_block]
+set micron [$block getDefUnits]
+set height [expr {2.7 * $micron}]
+
+proc scan_net {block iterm name} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block $name]
+    $iterm connect $net
+  }
+  return $net
+}
+
+proc port_net {block name} {
+  set port [$block findBTerm $name]
+  set net  [$port getNet]
+  if {$net eq "NULL"} {
+    regsub -all {[][]} $name _ stem
+    set net [odb::dbNet_create $block $stem]
+    $port connect $net
+  }
+  return $net
+}
+
+# The clock port behind a flop, through clock gates and buffers
+proc clock_port {iterm} {
+  for {set depth 0} {$depth < 16} {incr depth} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} { return "" }
+    set bterms [$net getBTerms]
+    if {[llength $bterms]} { return [[lindex $bterms 0] getName] }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} { return "" }
+    set inst   [$driver getInst]
+    set iterm  [$inst findITerm CLK]
+    if {$iterm eq "NULL"} { set iterm [$inst findITerm A] }
+    if {$iterm eq "NULL"} { return "" }
+  }
+  return ""
+}
+
+proc serpentine {flops height descending} {
+  set bands [dict create]
+  foreach flop $flops {
+    lassign $flop inst x y
+    dict lappend bands [expr {int($y / $height)}] $flop
+  }
+  set direction [expr {$descending ? "-decreasing" : "-increasing"}]
+  set order {}
+  set west_first 1
+  foreach key [lsort -integer $direction [dict keys $bands]] {
+    set row [lsort -real -index 1 [dict get $bands $key]]
+    if {!$west_first} { set row [lreverse $row] }
+    lappend order {*}$row
+    set west_first [expr {!$west_first}]
+  }
+  return $order
+}
+
+# A synchronizer's first stage may go metastable, so no segment ends on
+# it: the flop before it takes the last place instead.
+proc settle_end {order} {
+  set last [lindex $order end]
+  if {[regexp {(\.meta|sync_first)\$} [[lindex $last 0] getName]] && [llength $order] > 1} {
+    set order [lreplace $order end-1 end [lindex $order end] [lindex $order end-1]]
+  }
+  return $order
+}
+
+proc stitch {order source} {
+  set block [ord::get_db_block]
+  foreach flop $order {
+    set inst [lindex $flop 0]
+    [$inst findITerm SI] connect $source
+    set source [scan_net $block [$inst findITerm QN] "[$inst getName]_scan"]
+  }
+  return $source
+}
+
+# The last QN takes over the scan output. What drove the port before (a
+# tie cell from synthesis) goes if nothing else reads it.
+proc drive_port {block name source} {
+  set port [$block findBTerm $name]
+  set old  [$port getNet]
+  $port disconnect
+  $port connect $source
+  if {$old ne "NULL" && [llength [$old getBTerms]] == 0} {
+    set readers 0
+    foreach iterm [$old getITerms] {
+      if {[$iterm isInputSignal]} { incr readers }
+    }
+    if {$readers == 0} {
+      foreach iterm [$old getITerms] { odb::dbInst_destroy [$iterm getInst] }
+      odb::dbNet_destroy $old
+    }
+  }
+}
+
+# ============================================================================
+# Scan flops by domain and place
+# ============================================================================
+set domains [dict create core_clk {} axi_clk {} tod_clk {}]
+foreach inst [$block getInsts] {
+  if {![string match SDFHx* [[$inst getMaster] getName]]} continue
+  set clock [clock_port [$inst findITerm CLK]]
+  if {![dict exists $domains $clock]} {
+    error "scan flop [$inst getName] has no clock port of the band ($clock)"
+  }
+  lassign [$inst getLocation] x y
+  dict lappend domains $clock [list $inst $x $y]
+}
+
+# ============================================================================
+# Core chains 0 to 3
+# ============================================================================
+# The core flops are cut into four strips, west to east, with an equal
+# share each. Segment j runs south through strip j, from the north edge
+# where scan_in[j] enters to slice 0's scan_in[j] pin on the band's south
+# side.
+set slice_zero ""
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "sbfd_slice" && [regexp {\[0\\?\]} [$inst getName]]} {
+    set slice_zero $inst
+  }
+}
+if {$slice_zero eq ""} { error "no slice 0 to join the core chains to" }
+
+set core  [lsort -integer -index 1 [dict get $domains core_clk]]
+set share [expr {int(ceil([llength $core] / 4.0))}]
+for {set chain 0} {$chain < 4} {incr chain} {
+  set strip [lrange $core [expr {$chain * $share}] [expr {($chain + 1) * $share - 1}]]
+  set order [settle_end [serpentine $strip $height 1]]
+
+  set slice_in [$slice_zero findITerm "scan_in\[$chain\]"]
+  set source   [port_net $block "scan_in\[$chain\]"]
+  $slice_in disconnect
+  set last [stitch $order $source]
+  $slice_in connect $last
+  puts "Scan stitch: chain $chain has [llength $order] band flops ahead of slice 0"
+}
+
+# ============================================================================
+# Register and time-of-day chains
+# ============================================================================
+# Each runs south through the west half of its flops and back north
+# through the east half, so it starts and ends near its north pins.
+foreach chain {4 5} clock {axi_clk tod_clk} {
+  set flops [lsort -integer -index 1 [dict get $domains $clock]]
+  set half  [expr {[llength $flops] / 2}]
+  set order [settle_end [concat \
+    [serpentine [lrange $flops 0 [expr {$half - 1}]] $height 1] \
+    [serpentine [lrange $flops $half end] $height 0]]]
+
+  set last [stitch $order [port_net $block "scan_in\[$chain\]"]]
+  drive_port $block "scan_out\[$chain\]" $last
+  puts "Scan stitch: chain $chain has [llength $order] $clock flops"
+}
