@@ -53,6 +53,7 @@ step "top_flow" make --no-print-directory top-final
 # ---------------------------------------------------------------- constraints before routing
 step "slice_early" signoff_run sbfd_slice.early signoff/sbfd_slice.toml \
   --early build/sbfd_slice/placed.def --out build/signoff/sbfd_slice.early
+step "top_placed_def" make --no-print-directory top-placed-def
 step "top_early" signoff_run sbfd_top.early signoff/sbfd_top.toml \
   --early build/sbfd_top/placed.def --out build/signoff/sbfd_top.early
 

@@ -37,7 +37,12 @@ case $level in
     run "reset X check" make --no-print-directory xcheck
     ;;
   sbfd_top)
-    run "floorplan" python3 scripts/check_top_floorplan.py "$final/$level.def"
+    kit=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/lef
+    run "placed DEF" make --no-print-directory top-placed-def
+    run "floorplan" python3 scripts/check_top_floorplan.py build/sbfd_top/placed.def \
+      --lef build/sbfd_slice/results/asap7/sbfd_slice/base/sbfd_slice.lef \
+      --lef "$kit/asap7sc7p5t_28_R_1x_220121a.lef" --lef "$kit/asap7sc7p5t_28_L_1x_220121a.lef" \
+      --lef "$kit/asap7sc7p5t_28_SL_1x_220121a.lef"
     run "scan shift" make --no-print-directory scan-shift-top
     run "flat timing" make --no-print-directory flat-timing
     ;;
