@@ -92,7 +92,8 @@
   "spec": "doc/specification.rst",
   "model": "model/sbfd_model_pkg.sv",
   "macros": [
-    "fakeram_256x64"
+    "fakeram_256x64",
+    "sbfd_slice"
   ],
   "platform": "asap7",
   "flow": {
