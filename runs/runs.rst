@@ -13,21 +13,23 @@ it. Overflow is the global router's count of edges over capacity, and DRC the
 detailed router's violations. Area is that of the cells and SRAMs without
 fill.
 
-=== ===== ================= ============== ====== ======== ==== ======== ====== ======== =========================
-Run Level RTL or change     Stage          WNS    TNS      Hold Overflow DRC    Area um2 Record
-=== ===== ================= ============== ====== ======== ==== ======== ====== ======== =========================
-s1  slice 1,024 sessions    synthesis      -137   n/a      n/a  n/a      n/a    13,287   First synthesis
-s2  slice 448 sessions      synthesis      -16    n/a      n/a  n/a      n/a    11,375   First synthesis
-s3  slice 1,024 sessions    floorplan      failed n/a      n/a  n/a      n/a    n/a      Slice bring-up
-s4  slice 1,024 sessions    placement      -110   n/a      n/a  n/a      n/a    n/a      Slice bring-up
-s5  slice 1,024 sessions    clock tree     failed n/a      n/a  n/a      n/a    n/a      Slice bring-up
-s9  slice 448, one-hot      GDS            +20.7  0        +5.6 133      0      13,065   Slice bring-up
-w1  slice 448, one-hot      sign-off       +25.4  0        +8.1 133      0      12,974   Slice sign-off
-w2  slice 48-bit time       sign-off       +19.2  0        +7.3 n/a      0      12,724   Slice sign-off
-w3  slice M5 at 2.7 um      sign-off       +23.3  0        +6.1 n/a      0      n/a      Slice sign-off
-w4  slice 235 um wide       sign-off       +22.3  0        +7.3 n/a      0      12,785   Slice sign-off, w4 and w5
-w5  slice north pins spread sign-off       +33.3  0        +7.7 n/a      0      12,699   Slice sign-off, w4 and w5
-t0  top   220 um slice      global route   -851   -154,592 -138 5,279    n/a    n/a      Top flow bring-up
-t3  top   220 um slice      global route   -49.3  -1,629   +0.7 7,668    n/a    n/a      Top flow bring-up
-t9  top   235 um slice      detailed route -235   -21,161  +6.4 24,635   22,572 184,748  Top flow bring-up
-=== ===== ================= ============== ====== ======== ==== ======== ====== ======== =========================
+=== ===== =========================== ============== ====== ======== ==== ======== ====== ======== =========================
+Run Level RTL or change               Stage          WNS    TNS      Hold Overflow DRC    Area um2 Record
+=== ===== =========================== ============== ====== ======== ==== ======== ====== ======== =========================
+s1  slice 1,024 sessions              synthesis      -137   n/a      n/a  n/a      n/a    13,287   First synthesis
+s2  slice 448 sessions                synthesis      -16    n/a      n/a  n/a      n/a    11,375   First synthesis
+s3  slice 1,024 sessions              floorplan      failed n/a      n/a  n/a      n/a    n/a      Slice bring-up
+s4  slice 1,024 sessions              placement      -110   n/a      n/a  n/a      n/a    n/a      Slice bring-up
+s5  slice 1,024 sessions              clock tree     failed n/a      n/a  n/a      n/a    n/a      Slice bring-up
+s9  slice 448, one-hot                GDS            +20.7  0        +5.6 133      0      13,065   Slice bring-up
+w1  slice 448, one-hot                sign-off       +25.4  0        +8.1 133      0      12,974   Slice sign-off
+w2  slice 48-bit time                 sign-off       +19.2  0        +7.3 n/a      0      12,724   Slice sign-off
+w3  slice M5 at 2.7 um                sign-off       +23.3  0        +6.1 n/a      0      n/a      Slice sign-off
+w4  slice 235 um wide                 sign-off       +22.3  0        +7.3 n/a      0      12,785   Slice sign-off, w4 and w5
+w5  slice north pins spread           sign-off       +33.3  0        +7.7 n/a      0      12,699   Slice sign-off, w4 and w5
+t0  top   220 um slice                global route   -851   -154,592 -138 5,279    n/a    n/a      Top flow bring-up
+t3  top   220 um slice                global route   -49.3  -1,629   +0.7 7,668    n/a    n/a      Top flow bring-up
+t9  top   235 um slice                detailed route -235   -21,161  +6.4 24,635   22,572 184,748  Top flow bring-up
+t10 top   strips 6 um, hold in strips GDS            -333   -35,775  -114 10,548   10,087 184,243  Top sign-off, run x1
+x1  top   run t10                     sign-off       -333   n/a      -114 n/a      10,087 184,243  Top sign-off, run x1
+=== ===== =========================== ============== ====== ======== ==== ======== ====== ======== =========================

@@ -9,35 +9,39 @@ sessions, checks the replies and keeps their status. A band at the north edge
 merges the slices' probe descriptors and round-trip reports, holds the
 AXI4-Lite registers and brings the time of day into the core clock domain.
 
-![Routed slice](doc/images/sbfd_slice.png)
+![Routed top: the band and eight slices](doc/images/sbfd_top.png)
 
-**Status: not signed off.** The open items are listed in `signoff/pending`
-and below.
+**Status: not signed off.** The slice signs off (SIGNOFF PASS, run w5). The
+top routes every net to a GDS but misses setup by 333 ps and hold by 114 ps
+and leaves 10,087 router violations (run t10), so the block as a whole is
+not signed off. The open items stand in `signoff/pending`, and the runs in
+`runs/`.
 
 ## Targets and results
 
-The targets are the specification's. Slice figures are from the whole
-sign-off run w5 (SIGNOFF PASS); top figures are from the flow's run named in
-the row, since the top has not yet routed clean. The runs are recorded in
-`runs/`.
+The targets are the specification's. The figures of the slice are from its
+whole sign-off run w5 (SIGNOFF PASS), and those of the top from run t10 and
+its whole sign-off run, except the testbench figures, which come from the
+sign-off's testbench runs at both levels. The runs are recorded in `runs/`.
 
-| Target                         | Specification            | Slice (run w5)          | Top (run named)                      |
-|--------------------------------|--------------------------|-------------------------|--------------------------------------|
-| Clock, setup at SS with 5% OCV | 740.7 ps, slack >= 0     | +33.3 ps                | TOP_SETUP                            |
-| Hold at SS and FF              | slack >= 0               | +7.7 ps (FF)            | TOP_HOLD                             |
-| Uncertainty                    | 22 ps setup, 8 ps hold   | in the SDC              | in the SDC                           |
-| Port budgets                   | 300 / 300 / 370 / 800 / 1,400 ps | derived, 330 ps header | at mean arrival, as locked     |
-| Header latency                 | exactly 10 cycles        | 10 to 10 (bench)        | 10 to 10 (bench)                     |
-| Headers per 1,000 cycles       | at least 1,000           | 1,000 (bench)           | 1,000 (bench)                        |
-| Sweep pass                     | at most 2,048 cycles     | 896 (bench)             | 896 (bench)                          |
-| Vt mix                         | SLVT at most 35%         | 2.2%                    | TOP_VT                               |
-| Utilization                    | 62% a slice              | 62.04%                  | n/a                                  |
-| Channels                       | at most 12 um            | n/a                     | 8.06 um                              |
-| Outline                        | about 3.5:1              | 235.0 x 93.69 um        | TOP_OUTLINE                          |
-| Layers                         | slice M1-M6, top M7, power M8-M9 | M1-M6, supply pins M6 | M1-M7, grid M8-M9              |
-| Static IR drop                 | 3% a rail (0.6% slice, 2.4% top) | 0.26%           | TOP_IR                               |
-| Withdrawn SRAM shape           | none in any netlist or layout | none               | TOP_WITHDRAWN                        |
-| Cells                          | about 38,000 a slice, 28,000 band | 36,537         | TOP_CELLS                            |
+| Target                         | Specification                     | Slice (run w5)         | Top (run t10)                    |
+|--------------------------------|-----------------------------------|------------------------|----------------------------------|
+| Clock, setup at SS with 5% OCV | 740.7 ps, slack at least 0        | +33.3 ps               | -333 ps                          |
+| Hold at SS and FF              | slack at least 0                  | +7.7 ps (FF)           | -114 ps (FF)                     |
+| Uncertainty                    | 22 ps setup, 8 ps hold            | in the SDC             | in the SDC                       |
+| Port budgets                   | 300, 300, 370, 800 and 1,400 ps   | 330 ps header, derived | as locked, at mean arrival       |
+| Header latency                 | exactly 10 cycles                 | 10 to 10 (testbench)   | 10 to 10 (testbench)             |
+| Headers per 1,000 cycles       | at least 1,000                    | 1,000 (testbench)      | 1,000 (testbench)                |
+| Sweep pass                     | at most 2,048 cycles              | 896 (testbench)        | 896 (testbench)                  |
+| Vt mix                         | SLVT at most 35%                  | 3.6%                   | 12.6%                            |
+| Utilization                    | 62% a slice                       | 62.04%                 | n/a                              |
+| Channels                       | at most 12 um                     | n/a                    | 8.06 um                          |
+| Outline                        | about 3.5:1                       | 235.0 x 93.69 um       | 247.1 x 846.2 um, 3.42:1         |
+| Layers                         | slice M1-M6, top M7, power M8-M9  | M1-M6, supply pins M6  | M1-M7, grid M8-M9                |
+| Static IR drop                 | 3% a rail: 0.6% slice, 2.4% top   | 0.26%                  | 2.67% VDD, 3.34% VSS (x1)        |
+| Withdrawn SRAM shape           | none in any netlist or layout     | none                   | none                             |
+| Cells                          | about 38,000 a slice, 28,000 band | 36,537 synthesized     | 42,083 own, with scan and repair |
+| Router violations              | none                              | 0                      | 10,087                           |
 
 ## Layout of the repository
 
