@@ -498,6 +498,24 @@ Ports                Budget outside              Edge
 ``tod_time``         1.4 ns input delay          north
 ==================== =========================== =================
 
+The clock latency budget of each level is given in the following table. The
+top's trunk brings ``core_clk`` from its pin at mid-height on the west edge to
+the eight slice clock pins with equal latency, and the band's registers are
+balanced to the slices' registers, which sit a slice's insertion delay behind
+the slice pins. The AXI tree is built to the core tree's latency in the band,
+since the two clocks are timed together.
+
+================================== =====================================
+Part of the core clock path        Budget
+================================== =====================================
+top trunk, pin to slice clock pins about 550 ps, within 12 ps of each other
+slice insertion, pin to registers  about 200 to 225 ps
+SRAM clock, ahead of the registers 71 to 76 ps
+band registers                     trunk plus slice insertion, within
+                                   10 ps
+port registers, all levels         within 30 ps of their mean
+================================== =====================================
+
 Vt mix is limited to 35% SLVT cells. Static IR drop is at most 3% per rail,
 counting 3 mW for each SRAM, shared as 0.6% in a slice and 2.4% at the top.
 
