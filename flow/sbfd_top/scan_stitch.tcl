@@ -1,8 +1,9 @@
 # ============================================================================
 # scan_stitch.tcl : band scan segments stitched by location
 # ============================================================================
-# Core chains 0 to 3 take the band's core flops ahead of slice 0, so each
-# runs scan_in[j], band segment j, slices 0 to 7, scan_out[j]. Chain 4
+# Core chains 0 to 3 take the band's core flops after slice 7, so each
+# runs scan_in[j], slices 0 to 7, band segment j, scan_out[j]. Slice 0's
+# scan inputs stay on the ports, as in the RTL. Chain 4
 # takes the AXI flops and chain 5 the time-of-day flops, each between its
 # own ports. No chain leaves its clock domain. SDFH has only QN, so every
 # link inverts.
@@ -123,29 +124,31 @@ foreach inst [$block getInsts] {
 # Core chains 0 to 3
 # ============================================================================
 # The core flops are cut into four strips, west to east, with an equal
-# share each. Segment j runs south through strip j, from the north edge
-# where scan_in[j] enters to slice 0's scan_in[j] pin on the band's south
-# side.
-set slice_zero ""
+# share each. Segment j enters the band from the south, where slice 7's
+# scan_out[j] comes up over the stack, and runs north through strip j to
+# the scan_out[j] pin on the north edge.
+set slice_last ""
+set last_index [expr {$::env(TOP_SLICE_COUNT) - 1}]
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "sbfd_slice" && [regexp {\[0\\?\]} [$inst getName]]} {
-    set slice_zero $inst
+  if {[[$inst getMaster] getName] eq "sbfd_slice" && [regexp "\\\[$last_index\\\\?\\\]" [$inst getName]]} {
+    set slice_last $inst
   }
 }
-if {$slice_zero eq ""} { error "no slice 0 to join the core chains to" }
+if {$slice_last eq ""} { error "no slice $last_index to join the core chains to" }
 
 set core  [lsort -integer -index 1 [dict get $domains core_clk]]
 set share [expr {int(ceil([llength $core] / 4.0))}]
 for {set chain 0} {$chain < 4} {incr chain} {
   set strip [lrange $core [expr {$chain * $share}] [expr {($chain + 1) * $share - 1}]]
-  set order [settle_end [serpentine $strip $height 1]]
+  set order [settle_end [serpentine $strip $height 0]]
 
-  set slice_in [$slice_zero findITerm "scan_in\[$chain\]"]
-  set source   [port_net $block "scan_in\[$chain\]"]
-  $slice_in disconnect
+  set slice_out [$slice_last findITerm "scan_out\[$chain\]"]
+  set source [$slice_out getNet]
+  if {$source eq "NULL"} { error "slice $last_index scan_out\[$chain\] is not connected" }
+  # The port leaves the slice's net and takes the segment's last QN.
   set last [stitch $order $source]
-  $slice_in connect $last
-  puts "Scan stitch: chain $chain has [llength $order] band flops ahead of slice 0"
+  drive_port $block "scan_out\[$chain\]" $last
+  puts "Scan stitch: chain $chain has [llength $order] band flops after slice $last_index"
 }
 
 # ============================================================================
