@@ -24,13 +24,36 @@ model = ["tb/models/fakeram_256x64.sv"]
 # ============================================================================
 # Port drivers, loads and test budgets
 # ============================================================================
-# The scan ports are quiet in the functional mode, and every port has a
-# 1 ns budget of the 5 ns shift clock on each side.
+# In the functional mode the tester drives and samples the scan ports like
+# the functional ports of their clock: the core chains and scan_en take the
+# header ports' budget, chain 4 the register port's and chain 5 the time of
+# day's. In the shift mode every port has a 1 ns budget of the 5 ns shift
+# clock on each side.
 [[timing.port]]
 name      = "scan_*"
 modes     = ["func"]
-input_ns  = [0.0, 0.0]
-output_ns = [0.0, 0.0]
+input_ns  = [0.0, 0.300]
+output_ns = [0.0, 0.300]
+
+[[timing.port]]
+name      = "scan_in[4]"
+modes     = ["func"]
+input_ns  = [0.0, 0.800]
+
+[[timing.port]]
+name      = "scan_out[4]"
+modes     = ["func"]
+output_ns = [0.0, 0.800]
+
+[[timing.port]]
+name      = "scan_in[5]"
+modes     = ["func"]
+input_ns  = [0.0, 1.400]
+
+[[timing.port]]
+name      = "scan_out[5]"
+modes     = ["func"]
+output_ns = [0.0, 1.400]
 
 [[timing.port]]
 name      = "*"
@@ -105,3 +128,24 @@ scheme = "reset"
 from   = ["tod_rst_n"]
 to     = ["u_band.u_tod_reset.sync_first", "u_band.u_tod_reset.sync_second"]
 reason = "asynchronous assertion, released through the time-of-day reset synchronizer"
+
+# The test-mode bypass of a domain's reset selects the raw port in test mode
+# and the synchronizer's second plain stage otherwise. Synthesis builds it
+# as one hazard-free OA222: (not test_mode or raw) and (test_mode or
+# synchronized) and (raw or synchronized). With test_mode at 0 the first
+# term is 1 and the third is covered by the second, so the output follows
+# the synchronized reset alone; the raw port still reaches the cell through
+# the third (consensus) term, which a structural search counts.
+[[crossing]]
+scheme = "other"
+modes  = ["func"]
+from   = ["core_rst_n"]
+to     = ["g_slice[*].u_slice.rst_n"]
+reason = "reaches the slices' reset only through the consensus term of the test-mode bypass, which test_mode = 0 covers; the slices take the band's two-flop reset pipeline"
+
+[[crossing]]
+scheme = "other"
+modes  = ["func"]
+from   = ["axi_rst_n"]
+to     = ["u_band.u_axi_slave.*", "u_band.u_register_bridge.request"]
+reason = "reaches the register domain's synchronous resets only through the consensus term of the test-mode bypass, which test_mode = 0 covers; they take the synchronizer's second plain stage"

@@ -111,14 +111,17 @@ set_false_path -hold -from [get_ports tod_rst_n]
 # test_mode is 0 in functional use, and with it the reset bypasses and the
 # clock gates' test enables are off. scan_en stays free, so that the flow
 # also repairs hold on the shift paths, and the shift mode holds it at 1.
-# The scan ports carry data only while the chains shift, so they get no
-# outside delay here.
+# The scan ports carry data only while the chains shift, but the tester
+# drives and samples them like the functional ports of their clock, so
+# each takes the budget of those ports here: the header ports' for the
+# core chains, the register port's for chain 4 and the time of day's for
+# chain 5.
 set_case_analysis 0 [get_ports test_mode]
 
 set test_inputs [get_ports {scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3]}]
 set core_chains [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3]}]
 
-set_input_delay  {*}$core_outside -max 0 $test_inputs
+set_input_delay  {*}$core_outside -max 300 $test_inputs
 set_input_delay  {*}$core_outside -min 0 $test_inputs
 
 # The tester changes scan_en while it clocks the chains at the shift rate,
@@ -133,15 +136,15 @@ set_multicycle_path -hold -end 1 -from [get_ports scan_en] -to [get_clocks axi_c
 set_max_delay 2962.8 -ignore_clock_latency -from [get_ports scan_en] \
   -to [get_clocks tod_clk]
 
-set_output_delay {*}$core_outside -max 0 $core_chains
+set_output_delay {*}$core_outside -max 300 $core_chains
 set_output_delay {*}$core_outside -min 0 $core_chains
 
-set_input_delay  {*}$axi_outside -max 0 [get_ports {scan_in[4]}]
+set_input_delay  {*}$axi_outside -max 800 [get_ports {scan_in[4]}]
 set_input_delay  {*}$axi_outside -min 0 [get_ports {scan_in[4]}]
-set_output_delay {*}$axi_outside -max 0 [get_ports {scan_out[4]}]
+set_output_delay {*}$axi_outside -max 800 [get_ports {scan_out[4]}]
 set_output_delay {*}$axi_outside -min 0 [get_ports {scan_out[4]}]
 
-set_input_delay  {*}$tod_outside -max 0 [get_ports {scan_in[5]}]
+set_input_delay  {*}$tod_outside -max 1400 [get_ports {scan_in[5]}]
 set_input_delay  {*}$tod_outside -min 0 [get_ports {scan_in[5]}]
-set_output_delay {*}$tod_outside -max 0 [get_ports {scan_out[5]}]
+set_output_delay {*}$tod_outside -max 1400 [get_ports {scan_out[5]}]
 set_output_delay {*}$tod_outside -min 0 [get_ports {scan_out[5]}]
