@@ -113,10 +113,19 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_ste
 
 # Repair after global routing gained 28 ps, but its new hold buffers
 # join no group, so those of the header nets stood outside the strips.
+# The project's own step after global routing balances the clocks on the
+# routes and repairs, and puts those buffers into the strips.
 export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL    = $(TOP_FLOW)/grt_repair.tcl
 
 # Detailed routing is bounded, so that a layout that does not close still
 # reaches the final stage with its violations reported.
 export DETAILED_ROUTE_ARGS = -droute_end_iter 64 -verbose 1 -drc_report_iter_step 5 \
                              -droute_time_limit 780
 
+
+# Repair of the routed design: each of its detailed routes is bounded too.
+# The filler step, where it runs, clears the flow's own repair variables,
+# so its hold margin has a name of its own.
+export TOP_ECO_ROUTE_SECONDS    = 600
+export TOP_ECO_HOLD_MARGIN      = $(HOLD_SLACK_MARGIN)

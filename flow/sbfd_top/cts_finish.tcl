@@ -232,10 +232,20 @@ if {[llength $stripped_buffers]} {
 # of all eight slices climbed the channels' east ends toward the
 # descriptor and report receivers, 3,000 cells deep, and detailed routing
 # found more nets than tracks there. So each link gets trunk buffers in
-# every second channel straight above its slice pin, about 220 um apart
+# every second channel straight above its slice pin, about 204 um apart
 # on M7, and turns toward the band's logic only inside the band. A bus
 # shared by all slices gets one such trunk, each buffer tapping the two
 # slices below it.
+#
+# Repair after the tree strung four small inverters between each pair of
+# trunk buffers (run t10), which took 100 ps a stage on the routed wires:
+# the link from the band to slice 2 read 800 ps. The nets between the
+# trunk buffers and the slice pins are therefore kept from repair, and
+# only the band's end of each link, where the logic lies, is left to it.
+# Routed so, a stage of 204 um took 77 ps at SS and the link to slice 7
+# met with 98 ps to spare (run t12). A buffer in every channel routed to
+# 585 violations that did not clear, all on M7 where the channel buffers'
+# pins are reached beside slice 0 (run t11), against 10 with every second.
 set micron [$block getDefUnits]
 set channel_y {}
 set slice_of  {}
@@ -319,6 +329,28 @@ foreach inst [$block getInsts] {
 }
 set_dont_touch [get_cells $::top_link_repeaters]
 puts "Band to slice repeaters: [llength $::top_link_repeaters] trunk buffers on [dict size $planned] slice pins"
+
+# A trunk net joins only trunk buffers and slice pins. Those are kept
+# from repair; the nets into and out of the band's logic are not.
+proc trunk_net {net} {
+  if {$net eq "NULL" || [llength [$net getBTerms]]} { return 0 }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] getName] eq "sbfd_slice"} continue
+    if {![string match link_repeater* [$inst getName]]} { return 0 }
+  }
+  return 1
+}
+set trunk_nets {}
+foreach name $::top_link_repeaters {
+  set inst [$block findInst $name]
+  foreach pin {A Y} {
+    set net [[$inst findITerm $pin] getNet]
+    if {[trunk_net $net]} { dict set trunk_nets [$net getName] 1 }
+  }
+}
+set_dont_touch [get_nets [dict keys $trunk_nets]]
+puts "Band to slice repeaters: [dict size $trunk_nets] trunk nets kept from repair"
 
 detailed_placement
 repair_design

@@ -1,0 +1,148 @@
+# ============================================================================
+# clock_balance.tcl : band, slice and register clock balance on wires
+# ============================================================================
+# The clock tree step balances on estimated wires, with every clock wire
+# taken as M5. The trunk runs on M7 and the register clock's hops across
+# the band on M4 and M6, and on their routes the two moved apart: in run
+# t12 the band's core registers came 170 ps earlier after routing than
+# estimated and the register clock's 0 ps, which left the register clock
+# 186 ps late and failed setup from it into the core by 200 ps and hold
+# the other way by 121 ps. These procedures take the balance again on the
+# parasitics at hand, after global routing and again after detailed
+# routing.
+#
+# cb_balance SETTLE adds and removes buffers at the roots and the slice
+# leaves, calling SETTLE after each change; SETTLE places the change, routes
+# it and brings the parasitics up to date.
+
+set ::cb_added {}
+
+proc cb_mean {pins} {
+  set sum 0.0
+  foreach pin $pins { set sum [expr {$sum + [get_property $pin arrival_max_rise]}] }
+  expr {$sum / max(1, [llength $pins])}
+}
+
+# The net that a chain of buffers ends on: from a root net, follow each
+# net whose only load is a buffer named by the pattern.
+proc cb_chain_end {net pattern} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set loads [lsearch -all -inline -not [$net getITerms] [$net getFirstOutput]]
+    if {[llength $loads] != 1} break
+    set inst [[lindex $loads 0] getInst]
+    if {![string match $pattern [$inst getName]]} break
+    set net [[$inst findITerm Y] getNet]
+  }
+  return $net
+}
+
+# A buffer goes between a net's driver and all its loads, beside the
+# driver, and its output becomes the net that the next change takes.
+proc cb_trim {net name cell} {
+  set block  [ord::get_db_block]
+  set micron [$block getDefUnits]
+  set driver [$net getFirstOutput]
+  set loads  [lsearch -all -inline -not [$net getITerms] $driver]
+  lassign [[$driver getInst] getLocation] x y
+  set buffer [insert_buffer -buffer_cell $cell \
+    -load_pins [lmap pin $loads { sta::db_to_sta_pin $pin }] \
+    -location [list [expr {$x / double($micron)}] [expr {$y / double($micron)}]] \
+    -buffer_name $name -net_name $name]
+  set_dont_touch $buffer
+  set inst [$block findInst [get_full_name $buffer]]
+  lappend ::cb_added $inst
+  [$inst findITerm Y] getNet
+}
+
+# The buffer that drives a chain's end goes, if its name matches: its
+# loads move to its input net, which becomes the chain's end. Returns ""
+# where there is no such buffer.
+proc cb_drop {net pattern} {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} { return "" }
+  set inst [$driver getInst]
+  if {![string match $pattern [$inst getName]] || [$inst findITerm A] eq "NULL"} { return "" }
+  set input [[$inst findITerm A] getNet]
+  foreach iterm [lsearch -all -inline -not [$net getITerms] $driver] {
+    $iterm disconnect
+    $iterm connect $input
+  }
+  puts "Clock balance: [$inst getName] taken out"
+  set ::cb_added [lsearch -all -inline -not $::cb_added $inst]
+  $inst setDoNotTouch 0
+  $net setDoNotTouch 0
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $net
+  return $input
+}
+
+proc cb_balance {settle} {
+  set block [ord::get_db_block]
+  set slice_pins {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "sbfd_slice"} {
+      lappend slice_pins [$inst findITerm core_clk]
+    }
+  }
+  set core_pins [all_registers -rise_clock core_clk -clock_pins]
+  set axi_pins  [all_registers -rise_clock axi_clk -clock_pins]
+
+  set band_root ""
+  foreach inst [$block getInsts] {
+    if {[string match clk_band_tap* [$inst getName]]} {
+      set band_root [cb_chain_end [[$inst findITerm Y] getNet] clk_band_*]
+    }
+  }
+  if {$band_root eq ""} { error "no band clock tap to balance" }
+  set axi_buffer [[lindex [[[$block findBTerm axi_clk] getNet] getITerms] 0] getInst]
+  set axi_root [cb_chain_end [[$axi_buffer findITerm Y] getNet] clk_axi_*]
+  set tag [clock clicks]
+
+  # Band against slices: while the band is late, each slice's leaf gets a
+  # trunk buffer in front of its clock pin (about 16 ps); while it is
+  # early, the band's root gets one too (about 20 ps). A small one there
+  # took 73 ps, since the root drives the band's whole tree.
+  for {set step 0} {$step < 8} {incr step} {
+    set slices [cb_mean [lmap pin $slice_pins { sta::db_to_sta_pin $pin }]]
+    set target [expr {$slices + $::env(TOP_SLICE_INSERTION)}]
+    set band   [cb_mean $core_pins]
+    puts [format "Clock balance: slice clock pins %.1f ps, band core registers %.1f ps against %.1f ps" \
+      $slices $band $target]
+    set gap [expr {$target - $band}]
+    if {abs($gap) < 10.0} break
+    global_route -start_incremental
+    if {$gap > 0} {
+      set band_root [cb_trim $band_root clk_band_even${tag}_$step $::env(TOP_TRUNK_BUFFER)]
+    } else {
+      foreach pin $slice_pins {
+        cb_trim [$pin getNet] clk_leaf_even${tag}_$step $::env(TOP_TRUNK_BUFFER)
+      }
+    }
+    $settle
+  }
+
+  # Register clock against the band's core registers: a trunk buffer
+  # behind the root while it is early (about 17 ps); while it is late, the
+  # last buffer of its chain goes (a trim of about 17 ps, or a hop of
+  # about 45 ps once the trims are gone).
+  for {set step 0} {$step < 12 && [llength $axi_pins]} {incr step} {
+    set core [cb_mean $core_pins]
+    set axi  [cb_mean $axi_pins]
+    puts [format "Clock balance: register clock %.1f ps against core %.1f ps" $axi $core]
+    set gap [expr {$core - $axi}]
+    if {abs($gap) < 10.0} break
+    global_route -start_incremental
+    if {$gap > 0} {
+      set axi_root [cb_trim $axi_root clk_axi_even${tag}_$step $::env(TOP_TRUNK_BUFFER)]
+    } else {
+      set input [cb_drop $axi_root clk_axi_*]
+      if {$input eq ""} {
+        global_route -end_incremental
+        puts "Clock balance: the register clock has no buffer left to take out"
+        break
+      }
+      set axi_root $input
+    }
+    $settle
+  }
+}
