@@ -18,3 +18,6 @@ TOP_ROUTING_TCL = $(TOP_ROOT)/tools/top_routing.tcl
 
 # Sourced by the final report ahead of extraction.
 TOP_EXTRACTION_TCL = $(TOP_ROOT)/tools/top_extraction.tcl
+
+# Repair of the routed design, sourced by the filler step.
+TOP_ECO_TCL = $(TOP_ROOT)/tools/top_eco.tcl

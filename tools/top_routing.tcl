@@ -45,8 +45,39 @@ foreach net [$block getNets] {
     lappend long_nets [$net getName]
   }
 }
-set_net_routing -layers M4-M7 [get_nets $long_nets]
-puts "Top routing: [llength $long_nets] band to slice nets on M4 to M7"
+# The hop between a slice pin and the trunk buffer just above it in the
+# channel (the clock tree step's link repeaters) needs no layer above M5:
+# the pin is on M5 and the buffer a few microns away. Left free to M7, the router went up from ten of slice 5's
+# pins by vias whose M6 landing lies in the slice's M6 obstruction, which
+# it could not clear (runs t12 to t14).
+set micron [$block getDefUnits]
+set hops {}
+set trunks {}
+foreach name $long_nets {
+  set net [$block findNet $name]
+  set iterms [$net getITerms]
+  set pin_y ""
+  set cell_y ""
+  foreach iterm $iterms {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] getName] eq "sbfd_slice"} {
+      set pin_y [[$iterm getBBox] yMax]
+    } elseif {[string match link_repeater* [$inst getName]]} {
+      set cell_y [lindex [$inst getLocation] 1]
+    }
+  }
+  if {[llength $iterms] == 2 && ![llength [$net getBTerms]] && $pin_y ne "" && $cell_y ne ""
+      && abs($cell_y - $pin_y) < 12 * $micron} {
+    lappend hops $name
+  } else {
+    lappend trunks $name
+  }
+}
+set_net_routing -layers M4-M7 [get_nets $trunks]
+if {[llength $hops]} {
+  set_net_routing -layers M4-M5 [get_nets $hops]
+}
+puts "Top routing: [llength $trunks] band to slice nets on M4 to M7, [llength $hops] hops to slice pins on M4 and M5"
 
 # ============================================================================
 # Repair settings
