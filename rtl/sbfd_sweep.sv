@@ -197,12 +197,20 @@ module sbfd_sweep
 
   // ---------------------------------------------------------------- checks
   a_pass_whole_banks : assert property (@(posedge clk) (SESSIONS % 4) == 0);
-  // Checks start at the first reset, so that a random state before the
-  // reset arrives is not judged.
-  logic checks_armed = 1'b0;
+  // Checks start once a reset has lasted eight cycles, so that neither a
+  // random state before the reset arrives nor the random levels that a
+  // reset pipeline passes on in its first cycles after power-up are
+  // judged. Every reset of this domain lasts longer (specification,
+  // resets).
+  logic [3:0] reset_run    = 4'd0;
+  logic       checks_armed = 1'b0;
 
   always @(posedge clk) begin
-    if (rst)
+    if (!rst)
+      reset_run <= 4'd0;
+    else if (reset_run != 4'd8)
+      reset_run <= reset_run + 4'd1;
+    if (rst && reset_run == 4'd7)
       checks_armed <= 1'b1;
   end
 
