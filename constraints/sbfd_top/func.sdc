@@ -127,8 +127,9 @@ set_input_delay  {*}$core_outside -min 0 $test_inputs
 # The tester changes scan_en while it clocks the chains at the shift rate,
 # at least four core cycles before a capture edge, so scan_en takes four
 # core cycles (two AXI cycles) here and keeps its hold check at the launch
-# edge. Into the time-of-day flops it is a crossing, bound to the same
-# four core cycles.
+# edge. The scan shift bench holds scan_en so around a capture cycle and
+# asserts that it does. Into the time-of-day flops it is a crossing, bound
+# to the same four core cycles.
 set_multicycle_path -setup 4     -from [get_ports scan_en] -to [get_clocks core_clk]
 set_multicycle_path -hold  3     -from [get_ports scan_en] -to [get_clocks core_clk]
 set_multicycle_path -setup 2     -from [get_ports scan_en] -to [get_clocks axi_clk]

@@ -35,6 +35,22 @@ module sbfd_scan_tb;
   always #(HALF_NS) shift_clk = ~shift_clk;
 
   // ==========================================================================
+  // Scan enable held
+  // ==========================================================================
+  // The functional constraints give the paths from scan_en four core
+  // cycles (a multicycle path), since the tester holds scan_en for at
+  // least four clock cycles after each change. The bench drives it so
+  // around its capture cycle, and checks that it does.
+`ifndef SCAN_EN_HOLD_CYCLES
+  `define SCAN_EN_HOLD_CYCLES 4
+`endif
+  localparam int HOLD_CYCLES = `SCAN_EN_HOLD_CYCLES;
+  int held_errors = 0;
+
+  assert property (@(posedge shift_clk) $changed(scan_en) |=> $stable(scan_en) [*3])
+    else held_errors++;
+
+  // ==========================================================================
   // Pattern
   // ==========================================================================
   // One 32-bit Galois LFSR per chain, each from its own seed.
@@ -90,8 +106,19 @@ module sbfd_scan_tb;
         scan_in = pattern[edges];
     end
 
+    // One capture cycle, with scan_en held for HOLD_CYCLES clock cycles
+    // on each side of it.
+    @(negedge shift_clk);
+    scan_en = 1'b0;
+    repeat (HOLD_CYCLES) @(negedge shift_clk);
+    scan_en = 1'b1;
+    repeat (HOLD_CYCLES) @(negedge shift_clk);
+    errors += held_errors;
+
     for (int chain = 0; chain < CHAINS; chain++)
       $display("SCAN chain %0d: length %0d, %0d bits compared", chain, LENGTH[chain], checked[chain]);
+    if (held_errors != 0)
+      $display("SCAN scan_en changed %0d times within four cycles of its last change", held_errors);
     if (errors == 0) begin
       $display("SCAN PASS");
     end else begin
@@ -105,7 +132,7 @@ module sbfd_scan_tb;
   // Watchdog
   // ==========================================================================
   initial begin
-    #(2.0 * HALF_NS * (SHIFTS + 10));
+    #(2.0 * HALF_NS * (SHIFTS + 10 + 2 * HOLD_CYCLES));
     $display("SCAN FAIL watchdog");
     $fatal(1, "scan shift did not finish");
   end
