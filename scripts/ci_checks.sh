@@ -12,14 +12,15 @@ listed=()
 step() {
   local key=$1
   shift
+  local start=$SECONDS
   echo "==== $key"
   if "$@"; then
-    echo "==== $key: pass"
+    echo "==== $key: pass ($((SECONDS - start)) s)"
   elif grep -q "^$key[[:space:]]" signoff/pending 2>/dev/null; then
-    echo "==== $key: FAIL, listed in signoff/pending"
+    echo "==== $key: FAIL, listed in signoff/pending ($((SECONDS - start)) s)"
     listed+=("$key")
   else
-    echo "==== $key: FAIL"
+    echo "==== $key: FAIL ($((SECONDS - start)) s)"
     failed+=("$key")
   fi
 }
