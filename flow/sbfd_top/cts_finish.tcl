@@ -246,6 +246,12 @@ if {[llength $stripped_buffers]} {
 # met with 98 ps to spare (run t12). A buffer in every channel routed to
 # 585 violations that did not clear, all on M7 where the channel buffers'
 # pins are reached beside slice 0 (run t11), against 10 with every second.
+# A buffer in every channel on the links into the slices alone routed
+# clean, but the channel below the band then held one of every such link,
+# spread wide by legalizing, and setup read -183 ps before the repair of
+# the routed design (run t17); every channel from the slice up to channel
+# 2 read -131 ps on the global routes (run t20), against -33 ps with every
+# second channel (run t19).
 set micron [$block getDefUnits]
 set channel_y {}
 set slice_of  {}
