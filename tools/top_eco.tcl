@@ -16,6 +16,11 @@ set ::clock_tree_built 1
 source $::env(TOP_SDC)
 set_propagated_clock [all_clocks]
 
+# The filler step sets no cell apart, where every other step takes the
+# flow's list: without it, hold repair here used 277 HB1xp67 and HB2xp67
+# cells (run t19), which the platform's list bars.
+set_dont_use $::env(DONT_USE_CELLS)
+
 # The extraction hands its result straight to the timer, for every corner.
 set ::eco_extract [list -for_timing -ext_model_file $::env(RCX_RULES)]
 set ::eco_route   [list -droute_end_iter 20 -droute_time_limit $::env(TOP_ECO_ROUTE_SECONDS) -verbose 0]
