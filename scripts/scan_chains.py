@@ -7,7 +7,7 @@ import re
 import sys
 
 OUTPUT_PINS = {"Y", "QN", "Q", "CON", "SN", "H", "L", "GCLK", "rd_out"}
-BUFFER = re.compile(r"^BUFx\w+_ASAP7_75t_(R|L|SL)$")
+BUFFER = re.compile(r"^(BUFx|HB)\w+_ASAP7_75t_(R|L|SL)$")
 INVERTER = re.compile(r"^INVx\w+_ASAP7_75t_(R|L|SL)$")
 SCAN_FLOP = re.compile(r"^SDFHx\d_ASAP7_75t_(R|L|SL)$")
 PLAIN_FLOP = re.compile(r"^(DFF|SDFL)\w+_ASAP7_75t_(R|L|SL)$")
