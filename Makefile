@@ -85,9 +85,12 @@ views: slice-views top-views
 # ============================================================================
 # Layout pictures for the documents
 # ============================================================================
-picture: $(SLICE_STAMPS)/final.done
+picture: $(SLICE_STAMPS)/final.done $(TOP_STAMPS)/final.done
 	mkdir -p doc/images
 	LAYOUT_DEF=$(SLICE_BUILD)/final/sbfd_slice.def LAYOUT_IMAGE=doc/images/sbfd_slice.png LAYOUT_RESOLUTION=0.3 \
+	  QT_QPA_PLATFORM=offscreen openroad -exit -no_init scripts/layout_picture.tcl
+	LAYOUT_DEF=$(TOP_BUILD)/final/sbfd_top.def LAYOUT_IMAGE=doc/images/sbfd_top.png LAYOUT_RESOLUTION=1.0 \
+	  LAYOUT_LEFS=$(TOP_SLICE_LEF) \
 	  QT_QPA_PLATFORM=offscreen openroad -exit -no_init scripts/layout_picture.tcl
 
 # ============================================================================

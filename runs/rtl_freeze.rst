@@ -6,8 +6,7 @@
 RTL freeze
 ===========
 
-The RTL is frozen at commit 0b55aa7, whose files under rtl/ are unchanged
-since. The runs that called for RTL changes before the freeze, and the change
+The RTL is frozen at commit 0b55aa7. The runs that called for RTL changes before the freeze, and the change
 each made, are given in the following table.
 
 ================================= ============================================
@@ -26,3 +25,20 @@ failing test, and coverage runs in CI with the other function checks. The
 top's timing misses (runs t1 to t9) are in the layout: the longest failing
 paths are wires from slice 7 to the band, which the plan's repeater budget
 covers, so they called for no RTL change.
+
+Changes after the freeze
+========================
+
+The RTL changes made after the freeze, each with its reason, are given in
+the following table.
+
+======= ================================= ==========================================
+Commit  Reason                            Change
+======= ================================= ==========================================
+5ae857b whole sign-off run x2, gatesim:   assertions armed once their module's
+        the final top netlist from a      reset has lasted eight cycles, since
+        random start failed a status      random flops in the reset pipeline can
+        check in slice 5 at 3 ns          pass on a short reset pulse at power-up;
+                                          assertion code only, and the slice's
+                                          synthesized netlist is byte-identical
+======= ================================= ==========================================

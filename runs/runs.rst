@@ -32,4 +32,12 @@ t3  top   220 um slice                global route   -49.3  -1,629   +0.7 7,668 
 t9  top   235 um slice                detailed route -235   -21,161  +6.4 24,635   22,572 184,748  Top flow bring-up
 t10 top   strips 6 um, hold in strips GDS            -333   -35,775  -114 10,548   10,087 184,243  Top sign-off, run x1
 x1  top   run t10                     sign-off       -333   n/a      -114 n/a      10,087 184,243  Top sign-off, run x1
+t11 top   trunks kept from repair     GDS            -131   -8,847   -81  957      42     184,567  Top closure runs
+t12 top   every second channel        GDS            -202   -10,129  -121 800      10     184,071  Top closure runs
+t15 top   balance and repair routed   GDS            +0.8   0        +2.4 n/a      18     184,106  Top closure runs
+x2  top   run t15, but drc            sign-off       -47.6  -662     met  n/a      18     184,106  Top closure runs
+t19 top   M6 pairs 20 a slice pitch   GDS            +0.3   0        +5.0 n/a      0      184,272  Top closure runs
+x3  top   run t19, but drc            sign-off       -33.0  -238     met  n/a      0      184,272  Top closure runs
+t21 top   dont-use in last repair     GDS            +0.3   0        +5.0 n/a      0      n/a      Top closure runs
+x4  top   run t21, layout and timing  sign-off       -33.0  -238     met  n/a      0      n/a      Top closure runs
 === ===== =========================== ============== ====== ======== ==== ======== ====== ======== =========================

@@ -9,39 +9,53 @@ sessions, checks the replies and keeps their status. A band at the north edge
 merges the slices' probe descriptors and round-trip reports, holds the
 AXI4-Lite registers and brings the time of day into the core clock domain.
 
-![Routed top: the band and eight slices](doc/images/sbfd_top.png)
+![Routed top (run t21): the band at the north edge and eight slices](doc/images/sbfd_top.png)
 
 **Status: not signed off.** The slice signs off (SIGNOFF PASS, run w5). The
-top routes every net to a GDS but misses setup by 333 ps and hold by 114 ps
-and leaves 10,087 router violations (run t10), so the block as a whole is
-not signed off. The open items stand in `signoff/pending`, and the runs in
-`runs/`.
+top is routed to a GDS with no router violation, passes LVS, equivalence,
+the RTL comparison, crossings, gate-level runs and every function check, and
+meets setup and hold in the flow's own timing (run t21), but sign-off reads
+setup at -33 ps on 15 links from the band into slices 6 and 7, and
+slews of up to 342 ps against 320 ps at 7 trunk buffer inputs (run x4). Its drop
+analysis takes each slice's current in at one point, which the project's
+own drop check stands in for. The block as a whole is therefore not signed
+off. The open items stand in `signoff/pending`, and the runs in `runs/`.
 
 ## Targets and results
 
 The targets are the specification's. The figures of the slice are from its
-whole sign-off run w5 (SIGNOFF PASS), and those of the top from run t10 and
-its whole sign-off run, except the testbench figures, which come from the
-sign-off's testbench runs at both levels. The runs are recorded in `runs/`.
+whole sign-off run w5 (SIGNOFF PASS), and those of the top from its final
+layout, run t21, with the sign-off runs x3 (every check but drc, on run t19,
+whose layout differs from t21's only in the cells of the last hold repair)
+and x4 (the layout checks and timing on run t21). The testbench figures
+come from the sign-off's testbench runs at both levels. The runs are
+recorded in `runs/`.
 
-| Target                         | Specification                     | Slice (run w5)         | Top (run t10)                    |
-|--------------------------------|-----------------------------------|------------------------|----------------------------------|
-| Clock, setup at SS with 5% OCV | 740.7 ps, slack at least 0        | +33.3 ps               | -333 ps                          |
-| Hold at SS and FF              | slack at least 0                  | +7.7 ps (FF)           | -114 ps (FF)                     |
-| Uncertainty                    | 22 ps setup, 8 ps hold            | in the SDC             | in the SDC                       |
-| Port budgets                   | 300, 300, 370, 800 and 1,400 ps   | 330 ps header, derived | as locked, at mean arrival       |
-| Header latency                 | exactly 10 cycles                 | 10 to 10 (testbench)   | 10 to 10 (testbench)             |
-| Headers per 1,000 cycles       | at least 1,000                    | 1,000 (testbench)      | 1,000 (testbench)                |
-| Sweep pass                     | at most 2,048 cycles              | 896 (testbench)        | 896 (testbench)                  |
-| Vt mix                         | SLVT at most 35%                  | 3.6%                   | 12.6%                            |
-| Utilization                    | 62% a slice                       | 62.04%                 | n/a                              |
-| Channels                       | at most 12 um                     | n/a                    | 8.06 um                          |
-| Outline                        | about 3.5:1                       | 235.0 x 93.69 um       | 247.1 x 846.2 um, 3.42:1         |
-| Layers                         | slice M1-M6, top M7, power M8-M9  | M1-M6, supply pins M6  | M1-M7, grid M8-M9                |
-| Static IR drop                 | 3% a rail: 0.6% slice, 2.4% top   | 0.26%                  | 2.67% VDD, 3.34% VSS (x1)        |
-| Withdrawn SRAM shape           | none in any netlist or layout     | none                   | none                             |
-| Cells                          | about 38,000 a slice, 28,000 band | 36,537 synthesized     | 42,083 own, with scan and repair |
-| Router violations              | none                              | 0                      | 10,087                           |
+| Target                         | Specification                     | Slice (run w5)         | Top (run t21)                         |
+|--------------------------------|-----------------------------------|------------------------|---------------------------------------|
+| Clock, setup at SS with 5% OCV | 740.7 ps, slack at least 0        | +33.3 ps               | -33.0 ps sign-off (x4), +0.3 ps flow  |
+| Hold at SS and FF              | slack at least 0                  | +7.7 ps (FF)           | met (x4), +5.0 ps flow (FF)           |
+| Uncertainty                    | 22 ps setup, 8 ps hold            | in the SDC             | in the SDC                            |
+| Port budgets                   | 300, 300, 370, 800 and 1,400 ps   | 330 ps header, derived | as locked, at mean arrival            |
+| Header latency                 | exactly 10 cycles                 | 10 to 10 (testbench)   | 10 to 10 (testbench)                  |
+| Headers per 1,000 cycles       | at least 1,000                    | 1,000 (testbench)      | 1,000 (testbench)                     |
+| Sweep pass                     | at most 2,048 cycles              | 896 (testbench)        | 896 (testbench)                       |
+| Slew                           | at most 320 ps                    | met                    | 7 pins over, up to 342 ps (x4)        |
+| Vt mix                         | SLVT at most 35%                  | 3.6%                   | 10.1%                                 |
+| Utilization                    | 62% a slice                       | 62.04%                 | n/a                                   |
+| Channels                       | at most 12 um                     | n/a                    | 8.07 um                               |
+| Outline                        | about 3.5:1                       | 235.0 x 93.69 um       | 247.1 x 846.2 um, 3.42:1              |
+| Layers                         | slice M1-M6, top M7, power M8-M9  | M1-M6, supply pins M6  | M1-M7, grid M8-M9                     |
+| Static IR drop                 | 3% a rail: 0.6% slice, 2.4% top   | 0.26%                  | 0.40% VDD, 0.39% VSS (own check, t19) |
+| Withdrawn SRAM shape           | none in any netlist or layout     | none                   | none                                  |
+| Cells                          | about 38,000 a slice, 28,000 band | 36,537 synthesized     | 41,689 own, with scan and repair      |
+| Router violations              | none                              | 0                      | 0                                     |
+
+The top's static drop is the project's own check (`scripts/ir_grid.py`,
+described in `scripts/README.rst`), since sign-off's drop analysis takes
+each slice's current in at one node at its centre and reads 2.67% on VDD
+and 3.34% on VSS (run x2); that item stays open with the reason in
+`signoff/pending`.
 
 ## Layout of the repository
 
@@ -76,5 +90,7 @@ programs, with their versions and the step that each runs, are named in
 | `make top-final`        | the top from RTL to GDS, after the slice |
 | `make signoff`          | both levels rebuilt and signed off, with the project's own checks |
 | `make views`            | the hand-off views of both levels |
+| `make picture`          | the layout pictures in `doc/images/` |
+| `make top-report TOP_STAGE=6_final` | timing, area and Vt mix of a saved stage of the top |
 
 Build output goes to `build/`, which may be a link to a scratch disk.
