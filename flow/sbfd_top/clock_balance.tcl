@@ -11,9 +11,10 @@
 # parasitics at hand, after global routing and again after detailed
 # routing.
 #
-# cb_balance SETTLE adds and removes buffers at the roots and the slice
+# cb_balance SETTLE TAG adds and removes buffers at the roots and the slice
 # leaves, calling SETTLE after each change; SETTLE places the change, routes
-# it and brings the parasitics up to date.
+# it and brings the parasitics up to date. TAG names the step in the new
+# buffers' names, so that a run repeats them exactly.
 
 set ::cb_added {}
 
@@ -76,7 +77,7 @@ proc cb_drop {net pattern} {
   return $input
 }
 
-proc cb_balance {settle} {
+proc cb_balance {settle tag} {
   set block [ord::get_db_block]
   set slice_pins {}
   foreach inst [$block getInsts] {
@@ -96,7 +97,6 @@ proc cb_balance {settle} {
   if {$band_root eq ""} { error "no band clock tap to balance" }
   set axi_buffer [[lindex [[[$block findBTerm axi_clk] getNet] getITerms] 0] getInst]
   set axi_root [cb_chain_end [[$axi_buffer findITerm Y] getNet] clk_axi_*]
-  set tag [clock clicks]
 
   # Band against slices: while the band is late, each slice's leaf gets a
   # trunk buffer in front of its clock pin (about 16 ps); while it is

@@ -25,7 +25,7 @@ proc grt_settle {} {
   estimate_parasitics -global_routing
 }
 
-cb_balance grt_settle
+cb_balance grt_settle grt
 report_clock_skew
 
 # ============================================================================
