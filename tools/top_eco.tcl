@@ -36,7 +36,7 @@ proc eco_settle {} {
   extract_parasitics {*}$::eco_extract
 }
 
-cb_balance eco_settle
+cb_balance eco_settle eco
 report_clock_skew
 
 repair_routed_timing -rounds 4 -setup_margin 0 -hold_margin $::env(TOP_ECO_HOLD_MARGIN) \
