@@ -38,6 +38,7 @@ t15 top   balance and repair routed   GDS            +0.8   0        +2.4 n/a   
 x2  top   run t15, but drc            sign-off       -47.6  -662     met  n/a      18     184,106  Top closure runs
 t19 top   M6 pairs 20 a slice pitch   GDS            +0.3   0        +5.0 n/a      0      184,272  Top closure runs
 x3  top   run t19, but drc            sign-off       -33.0  -238     met  n/a      0      184,272  Top closure runs
-t21 top   dont-use in last repair     GDS            +0.3   0        +5.0 n/a      0      n/a      Top closure runs
-x4  top   run t21, layout and timing  sign-off       -33.0  -238     met  n/a      0      n/a      Top closure runs
+t21 top   dont-use in last repair     GDS            +0.3   0        +5.0 n/a      0      184,279  Top closure runs
+x4  top   run t21, layout and timing  sign-off       -33.0  -238     met  n/a      0      184,279  Top closure runs
+t22 top   buffers named by step       GDS            +0.3   0        +5.0 n/a      0      n/a      Top closure runs
 === ===== =========================== ============== ====== ======== ==== ======== ====== ======== =========================

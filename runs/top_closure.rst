@@ -32,8 +32,10 @@ t18   every channel on all links (stopped at about 580      n/a    n/a    n/a   
 t19   t15 with the M6 pairs at 20 to a slice pitch          +0.3   +5.0   0     184,272
 t20   every channel down to channel 2 (stopped at global    n/a    n/a    n/a   n/a
       route, setup -131 ps)
-t21   t19 with the flow's dont-use cells in the last        +0.3   +5.0   0     n/a
-      repair; final layout
+t21   t19 with the flow's dont-use cells in the last        +0.3   +5.0   0     184,279
+      repair
+t22   t21 with the balance's buffers named by step, not     +0.3   +5.0   0     n/a
+      by the time of the run; final flow
 ===== ===================================================== ====== ====== ===== ========
 
 Links. In run t10 the band-to-slice links read up to 800 ps, although a
