@@ -24,10 +24,12 @@ off. The open items stand in `signoff/pending`, and the runs in `runs/`.
 ## Targets and results
 
 The targets are the specification's. The figures of the slice are from its
-whole sign-off run w5 (SIGNOFF PASS), and those of the top from its final
-layout, run t21, with the sign-off runs x3 (every check but drc, on run t19,
-whose layout differs from t21's only in the cells of the last hold repair)
-and x4 (the layout checks and timing on run t21). The testbench figures
+whole sign-off run w5 (SIGNOFF PASS, commit 58cec13), and those of the top
+from run t21 (commit e0f538e), with the sign-off runs x3 (every check but
+drc, on run t19, whose layout differs from t21's only in the cells of the
+last hold repair) and x4 (the layout checks and timing on run t21). Run
+t22 (commit d4f1489) repeats run t21 with the clock balance's buffers named
+by step. The testbench figures
 come from the sign-off's testbench runs at both levels. The runs are
 recorded in `runs/`.
 
