@@ -128,11 +128,13 @@ electrical   7 pins over 320 ps of slew at SS, worst 342 ps, all at  the far end
 ir           (run x2) 2.67% on VDD, 3.34% on VSS                     each slice drawn at one node at its centre
 ============ ======================================================= =============================================
 
-Run x3 ran in a copy of the repository that held no run of the slice's own
-sign-off, and the slices then counted as drawing nothing: its power item
-read 21.9 mW for the whole top, and its drop 0.64% on VDD and 0.78% on VSS.
-Neither figure stands for the top, so the drop stays open as run x2 read
-it. The project's own drop check reads 0.40% on VDD and 0.39% on VSS on run
+In runs x3 and x5 the slices counted as drawing nothing: their power item
+read 21.9 mW for the whole top, and their drop 0.64% on VDD and 0.78% on
+VSS, where run x2 had counted 82.5 mW for each slice. Neither figure stands
+for the top. The top's configuration now states each slice's power (82.53
+mW, from its own sign-off), and run x6 (power and drop on run t21) read
+682 mW and the drop of run x2, 2.67% on VDD and 3.34% on VSS, with each
+slice's terminal at its centre; that item stays open as a tool row. The project's own drop check reads 0.40% on VDD and 0.39% on VSS on run
 t19's layout, with the slices' power from their own sign-off. Flat timing across the levels (an own check) reads setup
 +24.2 ps at SS but hold -70.8 ps at SS and -44.1 ps at FF on register-clock
 paths whose hop wires it times without wire; it finds no parasitics for
