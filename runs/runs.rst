@@ -40,5 +40,6 @@ t19 top   M6 pairs 20 a slice pitch   GDS            +0.3   0        +5.0 n/a   
 x3  top   run t19, but drc            sign-off       -33.0  -238     met  n/a      0      184,272  Top closure runs
 t21 top   dont-use in last repair     GDS            +0.3   0        +5.0 n/a      0      184,279  Top closure runs
 x4  top   run t21, layout and timing  sign-off       -33.0  -238     met  n/a      0      184,279  Top closure runs
+x5  top   run t21, whole              sign-off       -33.0  -238     met  n/a      0      184,279  Top closure runs
 t22 top   buffers named by step       GDS            +0.3   0        +5.0 n/a      0      n/a      Top closure runs
 === ===== =========================== ============== ====== ======== ==== ======== ====== ======== =========================

@@ -139,4 +139,14 @@ t19's layout, with the slices' power from their own sign-off. Flat timing across
 +24.2 ps at SS but hold -70.8 ps at SS and -44.1 ps at FF on register-clock
 paths whose hop wires it times without wire; it finds no parasitics for
 the core_clk port net and the slices' SRAM clock delay nets, so it stands
-open too. drc was not run on runs t19 or t21.
+open too.
+
+Run x5 was a whole sign-off of run t21's layout. drc passed (3 of 3, the
+check that took the longest, about two hours with other runs beside it),
+and so did lvs, routing, equiv, rtl, crossings, gatesim, bench, coverage,
+mutants, clocks, sdc, constrained, exceptions and the rest, but for the
+misses above and levels: no run of the slice's own had judged the slice's
+current GDS and RTL, since the slice was rebuilt after its run w5 (with a
+byte-identical DEF and netlist, but a new GDS stream date) and its RTL
+assertions had changed. The verdict was SIGNOFF FAIL, on levels, with
+slack, electrical and record open.

@@ -12,7 +12,7 @@ AXI4-Lite registers and brings the time of day into the core clock domain.
 ![Routed top (run t21): the band at the north edge and eight slices](doc/images/sbfd_top.png)
 
 **Status: not signed off.** The slice signs off (SIGNOFF PASS, run w5). The
-top is routed to a GDS with no router violation, passes LVS, equivalence,
+top is routed to a GDS with no router violation, passes DRC, LVS, equivalence,
 the RTL comparison, crossings, gate-level runs and every function check, and
 meets setup and hold in the flow's own timing (run t21), but sign-off reads
 setup at -33 ps on 15 links from the band into slices 6 and 7, and
@@ -52,6 +52,7 @@ recorded in `runs/`.
 | Withdrawn SRAM shape           | none in any netlist or layout     | none                   | none                                  |
 | Cells                          | about 38,000 a slice, 28,000 band | 36,537 synthesized     | 41,689 own, with scan and repair      |
 | Router violations              | none                              | 0                      | 0                                     |
+| DRC and LVS                    | clean                             | pass (w5)              | pass (x5)                             |
 
 The top's static drop is the project's own check (`scripts/ir_grid.py`,
 described in `scripts/README.rst`), since sign-off's drop analysis takes
