@@ -27,6 +27,7 @@ w2  slice 48-bit time                 sign-off       +19.2  0        +7.3 n/a   
 w3  slice M5 at 2.7 um                sign-off       +23.3  0        +6.1 n/a      0      n/a      Slice sign-off
 w4  slice 235 um wide                 sign-off       +22.3  0        +7.3 n/a      0      12,785   Slice sign-off, w4 and w5
 w5  slice north pins spread           sign-off       +33.3  0        +7.7 n/a      0      12,699   Slice sign-off, w4 and w5
+w6  slice rebuilt, checks armed late  sign-off       pass   0        pass n/a      0      n/a      Top closure runs
 t0  top   220 um slice                global route   -851   -154,592 -138 5,279    n/a    n/a      Top flow bring-up
 t3  top   220 um slice                global route   -49.3  -1,629   +0.7 7,668    n/a    n/a      Top flow bring-up
 t9  top   235 um slice                detailed route -235   -21,161  +6.4 24,635   22,572 184,748  Top flow bring-up

@@ -150,3 +150,7 @@ current GDS and RTL, since the slice was rebuilt after its run w5 (with a
 byte-identical DEF and netlist, but a new GDS stream date) and its RTL
 assertions had changed. The verdict was SIGNOFF FAIL, on levels, with
 slack, electrical and record open.
+
+Run w6 then signed off the rebuilt slice whole (SIGNOFF PASS, 28 checks
+passed, drc among them), on its current GDS and RTL, and the top's levels
+check, run alone on run t21's layout, passed after it.

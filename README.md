@@ -11,7 +11,7 @@ AXI4-Lite registers and brings the time of day into the core clock domain.
 
 ![Routed top (run t21): the band at the north edge and eight slices](doc/images/sbfd_top.png)
 
-**Status: not signed off.** The slice signs off (SIGNOFF PASS, run w5). The
+**Status: not signed off.** The slice signs off (SIGNOFF PASS, runs w5 and w6). The
 top is routed to a GDS with no router violation, passes DRC, LVS, equivalence,
 the RTL comparison, crossings, gate-level runs and every function check, and
 meets setup and hold in the flow's own timing (run t21), but sign-off reads
