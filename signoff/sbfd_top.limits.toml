@@ -77,3 +77,7 @@ max = 10
 [[goal]]
 figure = "bench_min_latency_min_cycles"
 min = 10
+
+[[goal]]
+figure = "die_area_um2"
+max = 211500
