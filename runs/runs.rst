@@ -43,4 +43,6 @@ t21 top   dont-use in last repair     GDS            +0.3   0        +5.0 n/a   
 x4  top   run t21, layout and timing  sign-off       -33.0  -238     met  n/a      0      184,279  Top closure runs
 x5  top   run t21, whole              sign-off       -33.0  -238     met  n/a      0      184,279  Top closure runs
 t22 top   buffers named by step       GDS            +0.3   0        +5.0 n/a      0      n/a      Top closure runs
+v1  both  views of run t21            hand-off views -2.8   -5.4     +5.0 n/a      n/a    n/a      Hand-off views of run t21
+c1  slice withdrawn-shape check       check          n/a    n/a      n/a  n/a      n/a    n/a      Withdrawn-shape check
 === ===== =========================== ============== ====== ======== ==== ======== ====== ======== =========================

@@ -12,10 +12,22 @@ if [ $# -eq 0 ]; then
   exit 2
 fi
 
+# Without strings every file would read as clean
+if ! command -v strings >/dev/null; then
+  echo "FAIL strings is not installed"
+  exit 2
+fi
+
 status=0
 for file in "$@"; do
   if [ ! -r "$file" ]; then
     echo "FAIL $file: cannot be read"
+    status=2
+    continue
+  fi
+
+  if [ ! -s "$file" ]; then
+    echo "FAIL $file: empty"
     status=2
     continue
   fi

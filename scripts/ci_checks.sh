@@ -65,6 +65,11 @@ for level in sbfd_slice sbfd_top; do
     --out build/signoff/$level.layout -j 8
 done
 
+# ---------------------------------------------------------------- withdrawn shape
+for level in sbfd_slice sbfd_top; do
+  step "${level#sbfd_}_withdrawn" scripts/own_checks.sh "$level" withdrawn
+done
+
 # ---------------------------------------------------------------- own checks
 step "slice_equivalence" make --no-print-directory equivalence-slice
 step "top_equivalence" make --no-print-directory equivalence-top

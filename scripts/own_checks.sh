@@ -6,6 +6,7 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 level=${1:?level name, sbfd_slice or sbfd_top}
+scope=${2:-all}
 final=build/$level/final
 failed=()
 
@@ -21,9 +22,24 @@ run() {
   fi
 }
 
+verdict() {
+  if [ ${#failed[@]} -gt 0 ]; then
+    echo "OWN CHECKS FAIL $level ($scope): ${failed[*]}"
+    exit 1
+  fi
+  echo "OWN CHECKS PASS $level ($scope)"
+  exit 0
+}
+
 # ---------------------------------------------------------------- withdrawn shape
+# The synthesized netlist, the netlist that the layout started from, and
+# the final netlist, DEF and GDS. CI runs this check alone as well
+# (scope withdrawn), so that an open item of the other checks cannot hide it.
 run "withdrawn shape" scripts/check_withdrawn.sh \
-  build/$level/synth/$level.v "$final/$level.v" "$final/$level.def" "$final/$level.gds"
+  build/$level/synth/$level.v build/$level/results/asap7/$level/base/1_2_yosys.v \
+  "$final/$level.v" "$final/$level.def" "$final/$level.gds"
+
+[ "$scope" = withdrawn ] && verdict
 
 # ---------------------------------------------------------------- Vt mix
 run "Vt mix" python3 scripts/check_vt_mix.py "$final/$level.v"
@@ -63,8 +79,4 @@ case $level in
     ;;
 esac
 
-if [ ${#failed[@]} -gt 0 ]; then
-  echo "OWN CHECKS FAIL $level: ${failed[*]}"
-  exit 1
-fi
-echo "OWN CHECKS PASS $level"
+verdict

@@ -37,7 +37,10 @@ for match in re.finditer(r"^\s*PIN\s+(\S+)(.*?)^\s*END\s+\1", text, re.M | re.S)
 if not pins:
     sys.exit("no signal pin in the abstract")
 
-# North to south on the west and east edges, west to east on the others
-print(f"# {'side':6} {'pin':32} {'layer':6} {'x_um':>10} {'y_um':>10}")
+# Each edge is counted on its own: the west and east edges from north to
+# south, which is the header fields' order, the others from west to east.
+print(f"# {'edge':6} {'order':>5} {'pin':32} {'layer':6} {'x_um':>10} {'y_um':>10}")
+order = {}
 for side, _, name, layer, x, y in sorted(pins):
-    print(f"  {side:6} {name:32} {layer:6} {x:10.3f} {y:10.3f}")
+    order[side] = order.get(side, 0) + 1
+    print(f"  {side:6} {order[side]:5d} {name:32} {layer:6} {x:10.3f} {y:10.3f}")

@@ -1,22 +1,12 @@
 # ============================================================================
-# views.tcl : abstract and timing view of the routed slice
+# views.tcl : abstract and timing view of a routed level
 # ============================================================================
 # Run once for each corner, with that corner alone loaded, since a session
 # with several gives every view the slow clock to output.
 source $::env(SCRIPTS_DIR)/load.tcl
 
-# The timing model would count the input driver into every arc, so the
-# views are written from a copy of the constraints without it.
-set source [open $::env(RESULTS_DIR)/6_final.sdc]
-set target [open $::env(RESULTS_DIR)/6_final_views.sdc w]
-foreach line [split [read $source] "\n"] {
-  if {![string match "set_driving_cell*" $line]} {
-    puts $target $line
-  }
-}
-close $source
-close $target
-
+# The timing model would count the input driver into every arc, so make
+# gives the session a copy of the constraints without set_driving_cell.
 load_design 6_final.odb 6_final_views.sdc
 read_spef $::env(RESULTS_DIR)/6_final.spef
 set_propagated_clock [all_clocks]
