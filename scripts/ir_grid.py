@@ -323,8 +323,8 @@ def main():
     parser.add_argument("--platform", required=True, help="the platform folder with setRC.tcl")
     parser.add_argument("--parasitics", required=True, help="the top's parasitics.tcl")
     parser.add_argument("--slice-mw", type=float, required=True, help="power of one slice")
-    parser.add_argument("--cells", help="TSV of the top's cells' power (instance, total_w)")
-    parser.add_argument("--cells-mw", type=float, help="power of the top's own cells, spread by count")
+    parser.add_argument("--cells", required=True,
+                        help="sign-off's power report of the top's cells (instance, total_w)")
     parser.add_argument("--volts", type=float, default=0.7)
     parser.add_argument("--limit-pct", type=float, default=2.4)
     parser.add_argument("--point", action="store_true",
@@ -353,19 +353,20 @@ def main():
     own = [(name, x, y) for name, master, x, y in cells
            if master != "sbfd_slice" and not re.match(r"(FILLER|DECAP|TAPCELL|PHY_)", name)
            and not master.startswith(("DECAP", "TAPCELL", "FILLER"))]
-    if args.cells:
-        power = {}
+    power = {}
+    try:
         with open(args.cells) as handle:
             for row in csv.DictReader(handle, delimiter="\t"):
                 power[row["instance"]] = float(row["total_w"])
-        cell_amps = [(name, x, y, power.get(name, 0.0) / args.volts) for name, x, y in own]
-        if not any(p > 0 for p in power.values()):
-            fail("the power file gives no cell any power")
-    elif args.cells_mw is not None:
-        share = args.cells_mw / 1000.0 / args.volts / max(1, len(own))
-        cell_amps = [(name, x, y, share) for name, x, y in own]
-    else:
-        fail("give --cells or --cells-mw")
+    except (OSError, KeyError, TypeError, ValueError) as error:
+        fail(f"cannot read the cells' power from {args.cells}: {error}")
+    if not any(p > 0 for p in power.values()):
+        fail("the power report gives no cell any power")
+    missing = [name for name, x, y in own if name not in power]
+    if missing:
+        fail(f"{len(missing)} of the layout's cells are not in the power report, "
+             f"{missing[0]} the first: it is not this layout's")
+    cell_amps = [(name, x, y, power[name] / args.volts) for name, x, y in own]
 
     worst_pct = 0.0
     for net in ("VDD", "VSS"):

@@ -46,16 +46,15 @@ case $level in
     run "scan shift" make --no-print-directory scan-shift-top
     run "flat timing" make --no-print-directory flat-timing
     # The top grid's drop with each slice's current spread over its pins.
-    # A slice's power is its own sign-off's; the top's cells' power is the
-    # top's last whole sign-off's, else that of run x1 (22.8 mW).
+    # A slice's power is its own sign-off's, the top's cells' that of the
+    # top's sign-off power report, which must be there and of this layout.
     slice_mw=$(awk -F, '$1 == "sbfd_slice" && $2 == "power_mw" { print $3 }' runs/signoff.csv | tail -1)
-    cells=build/signoff/sbfd_top/power/instances.tsv
-    if [ -s "$cells" ]; then cells_args=(--cells "$cells"); else cells_args=(--cells-mw 22.8); fi
+    cells=${TOP_CELL_POWER:-build/signoff/sbfd_top/power/instances.tsv}
     run "IR drop, slices spread" python3 scripts/ir_grid.py "$final/$level.def" \
       --tech-lef "$kit/asap7_tech_1x_201209.lef" \
       --slice-lef build/sbfd_slice/results/asap7/sbfd_slice/base/sbfd_slice.lef \
       --platform "${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7" --parasitics flow/sbfd_top/parasitics.tcl \
-      --slice-mw "${slice_mw:?no slice power in runs/signoff.csv}" "${cells_args[@]}"
+      --slice-mw "${slice_mw:?no slice power in runs/signoff.csv}" --cells "$cells"
     ;;
   *)
     echo "unknown level $level"
