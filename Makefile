@@ -128,9 +128,9 @@ $(HANDOFF)/sbfd_slice/sbfd_slice_ir.rpt: $(SLICE_STAMPS)/final.done $(SLICE_RESU
 
 # The router's drop analysis draws each slice's current at one node, so
 # the top's report is the project's own grid solution against its 2.4%.
-# A slice draws the power of its own sign-off. The top's cells draw that
-# of the top's last whole sign-off, else that of run x1 (22.8 mW).
-TOP_CELL_POWER = $(BUILD)/signoff/sbfd_top/power/instances.tsv
+# A slice draws the power of its own sign-off, and the top's cells that
+# of the top's sign-off power report, without which the report fails.
+TOP_CELL_POWER ?= $(BUILD)/signoff/sbfd_top/power/instances.tsv
 HANDOFF_KIT    = $(FLOW_HOME)/platforms/asap7
 
 $(HANDOFF)/sbfd_top/sbfd_top_ir.rpt: $(TOP_STAMPS)/final.done $(SLICE_STAMPS)/views.done scripts/ir_grid.py
@@ -140,7 +140,7 @@ $(HANDOFF)/sbfd_top/sbfd_top_ir.rpt: $(TOP_STAMPS)/final.done $(SLICE_STAMPS)/vi
 	  --tech-lef $(HANDOFF_KIT)/lef/asap7_tech_1x_201209.lef --slice-lef $(TOP_SLICE_LEF) \
 	  --platform $(HANDOFF_KIT) --parasitics flow/sbfd_top/parasitics.tcl \
 	  --slice-mw $$(awk -F, '$$1 == "sbfd_slice" && $$2 == "power_mw" { print $$3 }' runs/signoff.csv | tail -1) \
-	  $(if $(wildcard $(TOP_CELL_POWER)),--cells $(TOP_CELL_POWER),--cells-mw 22.8) >$@.new
+	  --cells $(TOP_CELL_POWER) >$@.new
 	mv $@.new $@
 
 # ---------------------------------------------------------------- hand-off folder
