@@ -29,6 +29,7 @@
     "rtl/sbfd_register_bridge.sv",
     "rtl/sbfd_tod_cross.sv",
     "rtl/sbfd_band.sv",
+    "rtl/sbfd_link_stage.sv",
     "rtl/sbfd_top.sv"
   ],
   "inc": [],

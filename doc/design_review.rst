@@ -7,7 +7,8 @@ Design review record
 =====================
 
 The plan was reviewed twice before design work, by reviewers who had only the
-requirements and the plan. Each row below gives a failing case that was shown
+requirements and the plan. Its revision 2, which adds the link stage at
+mid-height, was reviewed once more against the design as built. Each row below gives a failing case that was shown
 on the plan, its severity, the fix now in the specification, and the
 testbench run (``+test=NAME``) or flow run that covers it. The runs are
 described in tb/README.rst and the flow runs in runs/.
@@ -81,4 +82,42 @@ R13  ``core_rst_n`` falling just before an edge moderate Two plain flip-flops fo
      setup window while a register read                  synchronous reset is asserted on an    or correct data, never wrong
      returns, and the AXI side can take wrong            edge.                                  data with OKAY
      data with OKAY.
+==== ========================================== ======== ====================================== ==============================
+
+3 Review of revision 2, the link stage
+======================================
+
+The rows of the review of the link stage are given in the following table.
+R14 and R16 are layout findings. R15 was found in the design as built and is
+fixed independently of the stage.
+
+==== ========================================== ======== ====================================== ==============================
+Row  Failing case                               Severity Fix                                    Covered by
+==== ========================================== ======== ====================================== ==============================
+R14  Slew is set by each repeater segment, a    serious  Every segment that sign-off reads      sign-off's electrical check on
+     strong buffer and 204 um of M7 to its               over 320 ps is split at the channel    the routed top, with the worst
+     load. The stage leaves the segments from            between, or gets a stronger driver or  slews before and after in
+     slice 4 to 2, 2 to 0, 6 to 4, 3 to 1 and            a wider M7 rule, judged by sign-off's  runs/
+     7 to 5 as they were, so the 342 ps far              slew figures.
+     ends stay.
+R15  The band's core reset rises at e4 and an   serious  The bridge takes no access before e7,  a bench case of the register
+     ``axi_clk`` edge falls on e5 with a read            when every slice's own reset register  bridge after a core reset: a
+     waiting. The bridge drives                          holds 1, by three plain stages of its  read waiting at an
+     ``cfg_req_valid`` from e6, the slice's              own. The first request reaches the     ``axi_clk`` edge on e5, at
+     ``rst_n`` is 1 from e6 but its own reset            slices' pins at e10 or e11, by the     both phases of ``axi_clk``,
+     register is 0 until e7, so the slice                phase of ``axi_clk``.                  against each slice and a
+     clears the request at e7. The bridge                                                       broadcast write
+     waits for ever and the read never
+     completes.
+R16  Widening the stage's channel by 2.9 um     moderate The channel keeps its 8.064 um height  the router's violation count
+     puts the top's M6 supply pairs 0.16 um              and the stage takes about a fifth of   on the routed top
+     above the north edges of slices 0 to 3,             it. A wider channel would need the M6
+     the layout that left router violations              offset derived for each group of
+     before.                                             slices.
+R17  A third register on the slice reset moves  moderate The stage's reset register replaces    ``resets``: the reset runs
+     the slices' ``rst_n`` fall to the fifth             the band's second plain stage for      against the model, unchanged
+     edge and cycle 0 one cycle later, so a              slices 4 to 7, so depth and edges
+     header applied eight cycles before the              stay as specified.
+     stated first reset cycle leaves with
+     ``valid`` 1.
 ==== ========================================== ======== ====================================== ==============================

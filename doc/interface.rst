@@ -170,14 +170,18 @@ The slice ``sbfd_slice`` has the header ports without the ``pk_`` prefix on
 its west and east edges, and the ports in the following table on its north
 edge. Every port is clocked by ``core_clk``. Every input is registered at the
 slice's edge before any logic, and every output comes from a register.
+Slices 0 to 3 face the band directly. Slices 4 to 7 face the link stage
+(section 2.3), which the band drives.
 
 =================== ===== ===== ==================================================
 Port                Dir   Bits  Description
 =================== ===== ===== ==================================================
 ``core_clk``        in    1     core clock
 ``rst_n``           in    1     synchronous reset, active low, from the band
+                                or the link stage
 ``slice_id``        in    3     slice number, tied off at the top
-``time_now``        in    48    core copy of the time of day, low bits
+``time_now``        in    48    core copy of the time of day, low bits, two
+                                cycles late
 ``cfg_req_valid``   in    1     a configuration request is on the bus (one cycle)
 ``cfg_req_write``   in    1     1 for a write
 ``cfg_req_all``     in    1     a write to every slice
@@ -207,23 +211,125 @@ The band drives one request at a time on the shared request bus, with
 ``cfg_req_all`` is 1 (writes only) or ``cfg_req_slice`` equals its
 ``slice_id``. Every slice that takes a request answers it with exactly one
 response, a cycle with ``cfg_rsp_valid`` high, between 2 and 12 cycles after
-the request. The band issues no new request until every slice that took the
-last one has answered. A request that reaches a slice while its ``rst_n`` is
-low gets no response.
+the request. The slice as built answers 3 to 7 cycles after the request
+reaches its pins. The band starts no new request until every slice that took
+the last one has answered, and it waits for the answers without a time
+limit. A request that reaches a slice while its ``rst_n`` is low gets no
+response.
+
+The register bridge in the band drives the request from its own register.
+Slices 0 to 3 take the bus through one more register in the band, and slices
+4 to 7 through the link stage's register, so the request reaches every
+slice's pins in the same cycle. The responses of slices 4 to 7 pass the link
+stage on their way back. The cycles are given in the following table,
+counted from the cycle in which the bridge drives ``cfg_req_valid``.
+
+=================================== ============= =============
+Event                               Slices 0 to 3 Slices 4 to 7
+=================================== ============= =============
+request at the slice's pins         1             1
+response at the slice's pins        4 to 8        4 to 8
+response at the band's inputs       4 to 8        5 to 9
+=================================== ============= =============
+
+Both ranges at the band lie inside the window of 2 to 12 cycles. A broadcast
+write collects the answers of the two groups one cycle apart.
+
+A write through the register port reaches every slice in the same cycle.
+Let h be the rising edge of ``axi_clk`` at which the slave takes the later of
+the write address and the write data. The steps are given in the following
+table in edges of ``core_clk`` after h.
+
+============ ================================================================
+Edge         Event
+============ ================================================================
+h + 2        the register slave passes the access to the core domain
+h + 3        the bridge drives ``cfg_req_valid``
+h + 4        ``cfg_req_valid`` is at the pins of every slice, 0 to 7
+h + 5        the slice's own request register holds it
+h + 7        a slice register (CTRL, DISC_PREFIX, INTERVAL, the reflector
+             table) holds the written value
+============ ================================================================
+
+The count is one number, not a range, because ``axi_clk`` is made from
+``core_clk`` with aligned rising edges and is timed as synchronous to it, so
+the access crosses without a synchronizer. It holds whenever the bridge is
+idle and the slices have left reset as described next. The same count holds
+for a read, with h the edge at which the slave takes the read address.
+
+A configuration request never starts before every slice's own reset register
+has been released. With the edges of the specification's section 12 (e1 is
+the first rising edge of ``core_clk`` at which ``core_rst_n`` is 1), the
+band's core logic leaves reset at e4, the slices' ``rst_n`` ports rise at e6,
+and each slice's own register of ``rst_n`` holds 1 from e7. The bridge takes
+no access from the register slave until e7, so the slave passes its first
+access on at the first ``axi_clk`` edge after e7, which is e8 or e9. The
+bridge then drives ``cfg_req_valid`` at e9 or e10, and the request reaches
+the slices' pins at e10 or e11. An access that is ready from e5 to e7 waits
+in the slave and completes, and this holds for the band's own registers as
+well. An access that finds the core domain in reset gets SLVERR (section
+1.4).
 
 2.2 Descriptor and report links
 -------------------------------
 
 Both links carry each item in two beats, upper half first, in two
-consecutive cycles. For a report the upper half is word 1. The descriptor link's beats are 64 bits wide and carry
-one 128-bit descriptor. The report link's beats are 32 bits wide and carry
-one 64-bit report. The sender drives valid and data
-from registers, and every beat with valid high is taken by the receiver. The
-receiver drives ready from a register. The sender registers ready on arrival
-and starts an item only in a cycle in which its registered copy of ready is 1.
-The receiver holds four items and lowers ready while it has room for fewer
-than three more, which covers the round trip of the two registers and the
-wire between them.
+consecutive cycles. For a report the upper half is word 1. The descriptor
+link's beats are 64 bits wide and carry one 128-bit descriptor. The report
+link's beats are 32 bits wide and carry one 64-bit report. The sender drives
+valid and data from registers, and every beat with valid high is taken by the
+receiver. The receiver drives ready from a register. The sender registers
+ready on arrival and starts an item only in a cycle in which its registered
+copy of ready is 1, so a slice sends at most one item every two cycles.
+
+The receiver counts an item from its first beat and keeps ready high while it
+holds at most one item, so a link that is drained as fast as it fills never
+sees ready fall. Once ready falls, the items that the slice started while its
+copy of ready was still 1 keep arriving. The link stage registers valid, data
+and ready of slices 4 to 7 once more, which lengthens their round trip by two
+cycles. The receivers are sized so that no beat is lost while the band takes
+nothing, as given in the following table.
+
+============= ======================================== ============ ==========
+Slices        Registers on the round trip              Most items   Receiver
+                                                       held, band   size
+                                                       stalled      (items)
+============= ======================================== ============ ==========
+0 to 3        4: ready and valid at each end           4            4
+4 to 7        6: the same, and ready and valid in the  5            5
+              link stage
+============= ======================================== ============ ==========
+
+2.3 Link stage
+--------------
+
+The link stage (``sbfd_link_stage``, instance ``u_stage``) lies in the channel
+between slices 3 and 4. It registers every wire between the band and slices
+4 to 7 once, in both directions. The band registers the shared buses to
+slices 0 to 3 once more, so every slice sees ``time_now`` and the request bus
+at the same latency. The latencies are given in the following table in
+``core_clk`` cycles.
+
+=========================== ================================ ======== ========
+Signal                      Counted from                     Slices   Slices
+                                                             0 to 3   4 to 7
+=========================== ================================ ======== ========
+``time_now``                the band's core copy (TIME_LO)   2        2
+                            to the slice's pins
+``cfg_req_*``               the bridge's register to the     1        1
+                            slice's pins
+``cfg_rsp_*``               the slice's pins to the band     0        1
+``desc_valid``,             the slice's pins to the band's   0        1
+``desc_data``, ``rpt_*``    receiver
+``desc_ready``,             the band's receiver to the       0        1
+``rpt_ready``               slice's pins
+=========================== ================================ ======== ========
+
+The value of ``time_now`` at a slice's pins in cycle n is the low 48 bits of
+the core copy in cycle n - 2, so stamps taken in one cycle are equal across
+pipes. The slices' ``rst_n`` keeps the edges of the specification's section
+12 in every slice, because the link stage's reset register takes the place of
+the band's second reset stage for slices 4 to 7.
 
 3 Register map
 ==============
@@ -375,6 +481,8 @@ Broadcast write                          every slice applies it; the response is
                                          rejects it
 Access needing the core domain during a  SLVERR at once; the core domain is not reached
 core reset
+Access to the core domain in the first    held in the register slave until every slice's own
+cycles after a core reset                reset register is released, then served (section 2.1)
 AXI reset with a core access in flight   the core access completes, its response is dropped
 Time-of-day reset alone                  ``time_now`` holds its last value and resumes within 16
                                          ``tod_clk`` cycles of the release

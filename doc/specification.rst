@@ -36,8 +36,9 @@ Level       Module           Contents                                    Copies 
 slice       ``sbfd_slice``   header pipeline, classifier, reflector,     8      8 x ``fakeram_256x64``
                              reply matcher, session status, sweep and
                              transmit, slice registers
-top         ``sbfd_top``     band (``sbfd_band``), port buffers, channel 1      none of its own
-                             repeaters, the eight slices
+top         ``sbfd_top``     band (``sbfd_band``), link stage            1      none of its own
+                             (``sbfd_link_stage``), port buffers,
+                             channel repeaters, the eight slices
 =========== ================ =========================================== ====== =========================
 
 Ports, links, registers and the outcome of requests that meet are given in
@@ -60,6 +61,7 @@ write buffer                   1 entry for each bank
 descriptor FIFO, slice         4 descriptors
 report FIFO, slice             8 reports
 report FIFO, band              32 reports
+link receivers, band           4 items for slices 0 to 3, 5 for 4 to 7
 reflector table                16 entries
 header latency                 10 cycles
 sweep pass                     2 x ``SESSIONS`` cycles (896)
@@ -353,6 +355,8 @@ register slave      axi          AXI4-Lite slave, ID and SCRATCH
 register bridge     axi, core    band registers, configuration bus to the slices
 time of day         tod, core    capture, crossing and broadcast of the time
 resets              all          synchronizers and the slice reset pipeline
+link stage          core         registers between the band and slices 4 to 7,
+                                 in the channel between slices 3 and 4
 =================== ============ =================================================
 
 The register slave passes every access other than ID and SCRATCH to the core
@@ -360,12 +364,40 @@ domain by a request and acknowledge pair of registers. The two clocks are
 timed together, so the pair needs no synchronizer. Each level of the pair is
 held until the other side has answered, which works for either clock ratio.
 
-Each link receiver holds four items and keeps ready high while at least three
-places are free, which covers the items that can arrive after it lowers
-ready. The descriptor merge offers one descriptor per cycle on
-``desc_*``, which is below the slices' combined rate of four a cycle. When
+Each link receiver keeps ready high while it holds at most one item. It
+holds four items on the links of slices 0 to 3 and five on the links of
+slices 4 to 7, whose round trip through the link stage is two cycles longer
+(interface, section 2.2). The descriptor merge offers one descriptor per
+cycle on ``desc_*``, which is below the slices' combined rate of four a
+cycle. When
 the port is oversubscribed, the slices' descriptor FIFOs fill and the sweeps
 defer probes, and section 8.1 keeps every session's turn.
+
+After a core reset the register bridge holds every configuration request
+back until each slice's own reset register has been released (interface,
+section 2.1). A slice clears a request that reaches its pins before then,
+and the register port would wait for its answer for ever.
+
+10.1 Link stage
+---------------
+
+The reach from slice 7 to the band is about 720 um of M7, too far for one
+cycle with balanced clocks. The link stage cuts it into about 410 um from the
+band and 310 um to slice 7. It sits in the channel between slices 3 and 4,
+where ``core_clk`` enters, and registers every wire between the band and
+slices 4 to 7 once in both directions: ``time_now`` and the request bus once
+for the four slices, and each slice's configuration response, descriptor
+link, report link and ready. The band registers ``time_now`` and the request
+bus once more for slices 0 to 3, so every broadcast reaches every slice with
+the same latency. The slices are unchanged.
+
+The stage's reset register takes the place of the band's second slice reset
+stage for slices 4 to 7, so the slices' reset keeps its depth and edges. The
+stage's valid and ready registers are cleared by that reset, and its data
+registers have no reset. Every register of the stage is an ordinary
+flip-flop, which the layout swaps for a scan flip-flop and stitches into a
+core chain. The latencies at the slices' pins are given in the interface
+document, section 2.3.
 
 11 Time of day
 ==============
@@ -379,8 +411,11 @@ stable whenever the core side loads it. The synchronizer flip-flops and the
 holding register have no reset, so a reset of one side alone never shows the
 other side a false change, and the core copy keeps its value through a
 time-of-day reset. That reset clears only the capture side's toggle. The core copy is refreshed about every 6 ``tod_clk`` cycles (19 ns),
-which is its resolution. It is broadcast to every slice through registers of
-equal depth, as ``time_now``.
+which is its resolution. It is broadcast to every slice as ``time_now``
+through two registers, the band's broadcast register and a second one in
+the band for slices 0 to 3 or in the link stage for slices 4 to 7. Every
+slice sees the core copy two cycles late, so stamps taken in one cycle are
+equal across pipes.
 
 12 Resets
 =========
@@ -388,9 +423,16 @@ equal depth, as ``time_now``.
 Each reset is asserted asynchronously at its synchronizer and released after
 two stages of its own clock. Two plain flip-flops follow each synchronizer,
 so that every synchronous reset is asserted and released on a clock edge.
-The band's core reset reaches the slices through a pipeline of two registers
-of equal depth, so all slices leave reset in the same cycle. In ``test_mode``
-each reset port drives its domain directly.
+The band's core reset reaches the slices through two plain registers, given
+in the following table, so all slices leave reset in the same cycle. In
+``test_mode`` each reset port drives its domain directly.
+
+=============== ================================= =================================
+Slices          First stage                       Second stage, drives ``rst_n``
+=============== ================================= =================================
+0 to 3          ``u_band.slice_reset_first``      ``u_band.slice_reset_second``
+4 to 7          ``u_band.slice_reset_first``      ``u_stage.slice_reset_second``
+=============== ================================= =================================
 
 The release is exact. Let e1 be the first rising edge of ``core_clk`` at which
 ``core_rst_n`` is 1, and e2, e3 and so on the edges after it. The band's core
@@ -437,6 +479,8 @@ the full width, all in R0, with channels of 8 um between them. Strips about
 line with its slice pin. Header inputs of pipe k are on the west edge beside
 slice k and outputs on the east edge, in field order from north to south.
 ``core_clk`` enters on the west edge at mid-height, between slices 3 and 4.
+The link stage lies in the channel between slices 3 and 4, and takes about a
+fifth of it, so the channel keeps its height of 8.064 um.
 The other ports are on the north edge, except the descriptor port at the
 north end of the east edge.
 
@@ -457,7 +501,8 @@ slice pitch                    slice height and an 8.06 um channel          101.
 band                           about 4,700 um2 with scan, x 1.05 / 62%      about 33 um tall
 die                            eight pitches and the band                   about 243 x 848 um, 3.5:1
 M7 tracks over slice 0         243.1 um / 0.064 um, less power straps       about 3,400
-wires over slice 0             links and shared buses of slices 1 to 7      about 1,100
+wires over slice 0             links of slices 1 to 7, two copies of the    about 1,200
+                               shared buses
 ============================== ============================================ ==============
 
 The width of 235 um replaces the plan's 220 um. The slice's cells came out
@@ -515,6 +560,10 @@ band registers                     trunk plus slice insertion, within
                                    10 ps
 port registers, all levels         within 30 ps of their mean
 ================================== =====================================
+
+The reach from the band to the link stage and from the stage to slice 7
+each closes in one cycle, register to register, with at least 100 ps of
+margin at sign-off.
 
 Vt mix is limited to 35% SLVT cells. Static IR drop is at most 3% per rail,
 counting 3 mW for each SRAM, shared as 0.6% in a slice and 2.4% at the top.

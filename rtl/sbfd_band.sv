@@ -1,63 +1,75 @@
 // ============================================================================
 // sbfd_band.sv : shared band at the north edge of the engine
 // ============================================================================
-module sbfd_band (
+module sbfd_band
+  import sbfd_pkg::*;
+(
   // clocks and resets
-  input  logic              core_clk,
-  input  logic              axi_clk,
-  input  logic              tod_clk,
-  input  logic              core_rst_n,
-  input  logic              axi_rst_n,
-  input  logic              tod_rst_n,
-  input  logic              test_mode,
+  input  logic                  core_clk,
+  input  logic                  axi_clk,
+  input  logic                  tod_clk,
+  input  logic                  core_rst_n,
+  input  logic                  axi_rst_n,
+  input  logic                  tod_rst_n,
+  input  logic                  test_mode,
 
-  // to every slice
-  output logic              slice_rst_n,
-  output logic [63:0]       time_now,
-  output logic              cfg_req_valid,
-  output logic              cfg_req_write,
-  output logic              cfg_req_all,
-  output logic [2:0]        cfg_req_slice,
-  output logic [11:0]       cfg_req_addr,
-  output logic [31:0]       cfg_req_wdata,
+  // to slices 0 to 3
+  output logic                  slice_rst_n,
+  output logic [TIME_BITS-1:0]  time_now,
+  output logic                  cfg_req_valid,
+  output logic                  cfg_req_write,
+  output logic                  cfg_req_all,
+  output logic [2:0]            cfg_req_slice,
+  output logic [11:0]           cfg_req_addr,
+  output logic [31:0]           cfg_req_wdata,
+
+  // to the link stage, for slices 4 to 7
+  output logic                  stage_rst_n,
+  output logic [TIME_BITS-1:0]  stage_time_now,
+  output logic                  stage_cfg_req_valid,
+  output logic                  stage_cfg_req_write,
+  output logic                  stage_cfg_req_all,
+  output logic [2:0]            stage_cfg_req_slice,
+  output logic [11:0]           stage_cfg_req_addr,
+  output logic [31:0]           stage_cfg_req_wdata,
 
   // from each slice
-  input  logic [7:0]        cfg_rsp_valid,
-  input  logic [7:0]        cfg_rsp_error,
-  input  logic [7:0][31:0]  cfg_rsp_data,
-  input  logic [7:0]        slice_desc_valid,
-  input  logic [7:0][63:0]  slice_desc_data,
-  output logic [7:0]        slice_desc_ready,
-  input  logic [7:0]        slice_rpt_valid,
-  input  logic [7:0][31:0]  slice_rpt_data,
-  output logic [7:0]        slice_rpt_ready,
+  input  logic [7:0]            cfg_rsp_valid,
+  input  logic [7:0]            cfg_rsp_error,
+  input  logic [7:0][31:0]      cfg_rsp_data,
+  input  logic [7:0]            slice_desc_valid,
+  input  logic [7:0][63:0]      slice_desc_data,
+  output logic [7:0]            slice_desc_ready,
+  input  logic [7:0]            slice_rpt_valid,
+  input  logic [7:0][31:0]      slice_rpt_data,
+  output logic [7:0]            slice_rpt_ready,
 
   // probe descriptors
-  output logic              desc_valid,
-  input  logic              desc_ready,
-  output logic [127:0]      desc_data,
+  output logic                  desc_valid,
+  input  logic                  desc_ready,
+  output logic [127:0]          desc_data,
 
   // AXI4-Lite registers
-  input  logic              s_axi_awvalid,
-  output logic              s_axi_awready,
-  input  logic [17:0]       s_axi_awaddr,
-  input  logic              s_axi_wvalid,
-  output logic              s_axi_wready,
-  input  logic [31:0]       s_axi_wdata,
-  input  logic [3:0]        s_axi_wstrb,
-  output logic              s_axi_bvalid,
-  input  logic              s_axi_bready,
-  output logic [1:0]        s_axi_bresp,
-  input  logic              s_axi_arvalid,
-  output logic              s_axi_arready,
-  input  logic [17:0]       s_axi_araddr,
-  output logic              s_axi_rvalid,
-  input  logic              s_axi_rready,
-  output logic [31:0]       s_axi_rdata,
-  output logic [1:0]        s_axi_rresp,
+  input  logic                  s_axi_awvalid,
+  output logic                  s_axi_awready,
+  input  logic [17:0]           s_axi_awaddr,
+  input  logic                  s_axi_wvalid,
+  output logic                  s_axi_wready,
+  input  logic [31:0]           s_axi_wdata,
+  input  logic [3:0]            s_axi_wstrb,
+  output logic                  s_axi_bvalid,
+  input  logic                  s_axi_bready,
+  output logic [1:0]            s_axi_bresp,
+  input  logic                  s_axi_arvalid,
+  output logic                  s_axi_arready,
+  input  logic [17:0]           s_axi_araddr,
+  output logic                  s_axi_rvalid,
+  input  logic                  s_axi_rready,
+  output logic [31:0]           s_axi_rdata,
+  output logic [1:0]            s_axi_rresp,
 
   // time of day
-  input  logic [63:0]       tod_time
+  input  logic [63:0]           tod_time
 );
 
   logic              core_reset_n;
@@ -107,13 +119,16 @@ module sbfd_band (
   );
 
   // Two plain stages from the band's core reset to every slice, so the slices
-  // leave reset two cycles after the band and all in the same cycle.
+  // leave reset two cycles after the band and all in the same cycle. The
+  // second stage of slices 4 to 7 is the link stage's, which the first
+  // stage here feeds.
   always_ff @(posedge core_clk) begin
     slice_reset_first  <= core_reset_n;
     slice_reset_second <= slice_reset_first;
   end
 
   assign slice_rst_n = test_mode ? core_rst_n : slice_reset_second;
+  assign stage_rst_n = slice_reset_first;
 
   // ---------------------------------------------------------------- register slave
   sbfd_axi_slave u_axi_slave (
@@ -167,12 +182,12 @@ module sbfd_band (
     .access_rdata  (access_rdata),
     .core_clk      (core_clk),
     .core_rst_n    (core_reset_n),
-    .cfg_req_valid (cfg_req_valid),
-    .cfg_req_write (cfg_req_write),
-    .cfg_req_all   (cfg_req_all),
-    .cfg_req_slice (cfg_req_slice),
-    .cfg_req_addr  (cfg_req_addr),
-    .cfg_req_wdata (cfg_req_wdata),
+    .cfg_req_valid (stage_cfg_req_valid),
+    .cfg_req_write (stage_cfg_req_write),
+    .cfg_req_all   (stage_cfg_req_all),
+    .cfg_req_slice (stage_cfg_req_slice),
+    .cfg_req_addr  (stage_cfg_req_addr),
+    .cfg_req_wdata (stage_cfg_req_wdata),
     .cfg_rsp_valid (cfg_rsp_valid),
     .cfg_rsp_error (cfg_rsp_error),
     .cfg_rsp_data  (cfg_rsp_data),
@@ -191,8 +206,29 @@ module sbfd_band (
     .core_clk   (core_clk),
     .core_rst_n (core_reset_n),
     .time_copy  (time_copy),
-    .time_now   (time_now)
+    .time_now   (stage_time_now)
   );
+
+  // ---------------------------------------------------------------- broadcast to slices 0 to 3
+  // The time and the request bus pass one more register here, as they do in
+  // the link stage for slices 4 to 7, so every slice sees the same latency.
+  // The valid bit is cleared by the slices' second reset stage, as in the
+  // link stage, so both copies of a request behave alike across a core reset.
+  always_ff @(posedge core_clk) begin
+    if (!slice_reset_second)
+      cfg_req_valid <= 1'b0;
+    else
+      cfg_req_valid <= stage_cfg_req_valid;
+  end
+
+  always_ff @(posedge core_clk) begin
+    time_now      <= stage_time_now;
+    cfg_req_write <= stage_cfg_req_write;
+    cfg_req_all   <= stage_cfg_req_all;
+    cfg_req_slice <= stage_cfg_req_slice;
+    cfg_req_addr  <= stage_cfg_req_addr;
+    cfg_req_wdata <= stage_cfg_req_wdata;
+  end
 
   // ---------------------------------------------------------------- descriptor merge
   sbfd_desc_merge u_desc_merge (

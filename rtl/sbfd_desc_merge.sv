@@ -34,9 +34,12 @@ module sbfd_desc_merge (
   logic                     output_clk;
 
   // ---------------------------------------------------------------- receivers
+  // The links of slices 4 to 7 pass the link stage, so their receivers hold
+  // one item more.
   for (genvar slice = 0; slice < 8; slice++) begin : g_receiver
     sbfd_link_receiver #(
-      .BEAT_BITS (64)
+      .BEAT_BITS (64),
+      .ENTRIES   (slice < 4 ? 4 : 5)
     ) u_receiver (
       .clk        (clk),
       .rst_n      (rst_n),

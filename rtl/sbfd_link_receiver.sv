@@ -2,7 +2,8 @@
 // sbfd_link_receiver.sv : band end of one two-beat slice link
 // ============================================================================
 module sbfd_link_receiver #(
-  parameter int BEAT_BITS = 64
+  parameter int BEAT_BITS = 64,
+  parameter int ENTRIES   = 4
 ) (
   input  logic                    clk,
   input  logic                    rst_n,
@@ -19,10 +20,14 @@ module sbfd_link_receiver #(
   input  logic                    item_pop
 );
 
-  // Four entries, so that a link that is drained as fast as it fills never
-  // sees ready fall, while three items of room still cover the round trip.
-  localparam int ENTRIES = 4;
-  localparam int ROOM    = 3;
+  // Ready stays high while at most one item is held, so a link that is
+  // drained as fast as it fills never sees it fall. The other entries take
+  // the items that can still arrive after it falls: three over a direct
+  // link, and four over a link through the link stage, whose two registers
+  // lengthen the round trip by two cycles.
+  localparam int ROOM       = ENTRIES - 1;
+  localparam int INDEX_BITS = $clog2(ENTRIES);
+  localparam int LAST       = ENTRIES - 1;
 
   logic                             beat_valid;
   logic [BEAT_BITS-1:0]             beat_data;
@@ -30,8 +35,8 @@ module sbfd_link_receiver #(
   logic                             first_write;
   logic                             second_write;
   logic                             pop;
-  logic [1:0]                       write_index;
-  logic [1:0]                       read_index;
+  logic [INDEX_BITS-1:0]            write_index;
+  logic [INDEX_BITS-1:0]            read_index;
   logic [2:0]                       taken;
   logic [2:0]                       complete;
   logic [ENTRIES-1:0][BEAT_BITS-1:0] upper;
@@ -69,9 +74,9 @@ module sbfd_link_receiver #(
       if (beat_valid)
         second_beat <= !second_beat;
       if (second_write)
-        write_index <= write_index + 1'b1;
+        write_index <= (write_index == INDEX_BITS'(LAST)) ? '0 : write_index + 1'b1;
       if (pop)
-        read_index <= read_index + 1'b1;
+        read_index <= (read_index == INDEX_BITS'(LAST)) ? '0 : read_index + 1'b1;
       taken      <= taken + first_write - pop;
       complete   <= complete + second_write - pop;
       item_valid <= second_write || complete > 3'd1 || (item_valid && !pop);

@@ -50,6 +50,9 @@ module sbfd_register_bridge (
   localparam logic [2:0] INDEX_TIME_LO      = 3'd6;
   localparam logic [2:0] INDEX_TIME_HI      = 3'd7;
 
+  logic              release_first;
+  logic              release_second;
+  logic              slices_released;
   logic              request;
   logic              acknowledge;
   logic              busy;
@@ -70,10 +73,23 @@ module sbfd_register_bridge (
   logic [2:0]        band_index;
   logic [31:0]       band_value;
 
+  // ---------------------------------------------------------------- slices out of reset
+  // The slices leave reset three cycles after this side, when their own
+  // register of rst_n takes the 1 from the band's two plain stages. A slice
+  // clears a request that reaches it before then, and the access would wait
+  // for ever. These three plain stages keep the register side from starting
+  // an access until that cycle. The hold acts on the register side, so that
+  // it stays off the core side's start path.
+  always_ff @(posedge core_clk) begin
+    release_first   <= core_rst_n;
+    release_second  <= release_first;
+    slices_released <= release_second;
+  end
+
   // ---------------------------------------------------------------- request, register side
   // The request level is held until the core answers. A core reset answers
   // at once with an error, because the core side then never will.
-  assign access_idle  = !request && !acknowledge;
+  assign access_idle  = !request && !acknowledge && slices_released;
   assign access_done  = request && (acknowledge || !core_rst_n);
   assign access_error = acknowledge ? response_error : 1'b1;
   assign access_rdata = acknowledge ? response_data : '0;

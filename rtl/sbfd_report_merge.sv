@@ -34,9 +34,12 @@ module sbfd_report_merge (
   logic [5:0]               fifo_count;
 
   // ---------------------------------------------------------------- receivers
+  // The links of slices 4 to 7 pass the link stage, so their receivers hold
+  // one item more.
   for (genvar slice = 0; slice < 8; slice++) begin : g_receiver
     sbfd_link_receiver #(
-      .BEAT_BITS (32)
+      .BEAT_BITS (32),
+      .ENTRIES   (slice < 4 ? 4 : 5)
     ) u_receiver (
       .clk        (clk),
       .rst_n      (rst_n),

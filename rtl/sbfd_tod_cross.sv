@@ -1,7 +1,9 @@
 // ============================================================================
 // sbfd_tod_cross.sv : time of day into the core clock domain
 // ============================================================================
-module sbfd_tod_cross (
+module sbfd_tod_cross
+  import sbfd_pkg::*;
+(
   // capture side
   input  logic         tod_clk,
   input  logic         tod_rst_n,
@@ -10,8 +12,8 @@ module sbfd_tod_cross (
   // core side
   input  logic         core_clk,
   input  logic         core_rst_n,
-  output logic [63:0]  time_copy,
-  output logic [63:0]  time_now
+  output logic [63:0]           time_copy,
+  output logic [TIME_BITS-1:0]  time_now
 );
 
   logic [63:0]  hold;
@@ -62,9 +64,10 @@ module sbfd_tod_cross (
   end
 
   // ---------------------------------------------------------------- broadcast
-  // One register drives all eight slices, so each sees the same depth.
+  // The first of the two broadcast registers. The band and the link stage
+  // each hold a second, so every slice sees the same depth.
   always_ff @(posedge core_clk) begin
-    time_now <= time_copy;
+    time_now <= time_copy[TIME_BITS-1:0];
   end
 
 endmodule

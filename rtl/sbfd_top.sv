@@ -265,15 +265,37 @@ module sbfd_top
   logic [7:0][15:0]     hdr_out_seq;
   logic [7:0][31:0]     hdr_out_stamp;
 
-  // ---------------------------------------------------------------- band links
+  // ---------------------------------------------------------------- band to slices 0 to 3
   logic                 slice_rst_n;
-  logic [63:0]          time_now;
+  logic [TIME_BITS-1:0] time_now;
   logic                 cfg_req_valid;
   logic                 cfg_req_write;
   logic                 cfg_req_all;
   logic [2:0]           cfg_req_slice;
   logic [11:0]          cfg_req_addr;
   logic [31:0]          cfg_req_wdata;
+
+  // ---------------------------------------------------------------- band to link stage
+  logic                 stage_rst_n;
+  logic [TIME_BITS-1:0] stage_time_now;
+  logic                 stage_cfg_req_valid;
+  logic                 stage_cfg_req_write;
+  logic                 stage_cfg_req_all;
+  logic [2:0]           stage_cfg_req_slice;
+  logic [11:0]          stage_cfg_req_addr;
+  logic [31:0]          stage_cfg_req_wdata;
+
+  // ---------------------------------------------------------------- link stage to slices 4 to 7
+  logic                 south_rst_n;
+  logic [TIME_BITS-1:0] south_time_now;
+  logic                 south_cfg_req_valid;
+  logic                 south_cfg_req_write;
+  logic                 south_cfg_req_all;
+  logic [2:0]           south_cfg_req_slice;
+  logic [11:0]          south_cfg_req_addr;
+  logic [31:0]          south_cfg_req_wdata;
+
+  // ---------------------------------------------------------------- slice links, band side
   logic [7:0]           cfg_rsp_valid;
   logic [7:0]           cfg_rsp_error;
   logic [7:0][31:0]     cfg_rsp_data;
@@ -283,6 +305,18 @@ module sbfd_top
   logic [7:0]           slice_rpt_valid;
   logic [7:0][31:0]     slice_rpt_data;
   logic [7:0]           slice_rpt_ready;
+
+  // ---------------------------------------------------------------- slice links, slice side
+  logic [7:0]           pin_cfg_rsp_valid;
+  logic [7:0]           pin_cfg_rsp_error;
+  logic [7:0][31:0]     pin_cfg_rsp_data;
+  logic [7:0]           pin_desc_valid;
+  logic [7:0][63:0]     pin_desc_data;
+  logic [7:0]           pin_desc_ready;
+  logic [7:0]           pin_rpt_valid;
+  logic [7:0][31:0]     pin_rpt_data;
+  logic [7:0]           pin_rpt_ready;
+
   logic [8:0][3:0]      scan_chain;
 
   // ---------------------------------------------------------------- pipes
@@ -379,58 +413,122 @@ module sbfd_top
 
   // ---------------------------------------------------------------- band
   sbfd_band u_band (
-    .core_clk         (core_clk),
-    .axi_clk          (axi_clk),
-    .tod_clk          (tod_clk),
-    .core_rst_n       (core_rst_n),
-    .axi_rst_n        (axi_rst_n),
-    .tod_rst_n        (tod_rst_n),
-    .test_mode        (test_mode),
-    .slice_rst_n      (slice_rst_n),
-    .time_now         (time_now),
-    .cfg_req_valid    (cfg_req_valid),
-    .cfg_req_write    (cfg_req_write),
-    .cfg_req_all      (cfg_req_all),
-    .cfg_req_slice    (cfg_req_slice),
-    .cfg_req_addr     (cfg_req_addr),
-    .cfg_req_wdata    (cfg_req_wdata),
-    .cfg_rsp_valid    (cfg_rsp_valid),
-    .cfg_rsp_error    (cfg_rsp_error),
-    .cfg_rsp_data     (cfg_rsp_data),
-    .slice_desc_valid (slice_desc_valid),
-    .slice_desc_data  (slice_desc_data),
-    .slice_desc_ready (slice_desc_ready),
-    .slice_rpt_valid  (slice_rpt_valid),
-    .slice_rpt_data   (slice_rpt_data),
-    .slice_rpt_ready  (slice_rpt_ready),
-    .desc_valid       (desc_valid),
-    .desc_ready       (desc_ready),
-    .desc_data        (desc_data),
-    .s_axi_awvalid    (s_axi_awvalid),
-    .s_axi_awready    (s_axi_awready),
-    .s_axi_awaddr     (s_axi_awaddr),
-    .s_axi_wvalid     (s_axi_wvalid),
-    .s_axi_wready     (s_axi_wready),
-    .s_axi_wdata      (s_axi_wdata),
-    .s_axi_wstrb      (s_axi_wstrb),
-    .s_axi_bvalid     (s_axi_bvalid),
-    .s_axi_bready     (s_axi_bready),
-    .s_axi_bresp      (s_axi_bresp),
-    .s_axi_arvalid    (s_axi_arvalid),
-    .s_axi_arready    (s_axi_arready),
-    .s_axi_araddr     (s_axi_araddr),
-    .s_axi_rvalid     (s_axi_rvalid),
-    .s_axi_rready     (s_axi_rready),
-    .s_axi_rdata      (s_axi_rdata),
-    .s_axi_rresp      (s_axi_rresp),
-    .tod_time         (tod_time)
+    .core_clk            (core_clk),
+    .axi_clk             (axi_clk),
+    .tod_clk             (tod_clk),
+    .core_rst_n          (core_rst_n),
+    .axi_rst_n           (axi_rst_n),
+    .tod_rst_n           (tod_rst_n),
+    .test_mode           (test_mode),
+    .slice_rst_n         (slice_rst_n),
+    .time_now            (time_now),
+    .cfg_req_valid       (cfg_req_valid),
+    .cfg_req_write       (cfg_req_write),
+    .cfg_req_all         (cfg_req_all),
+    .cfg_req_slice       (cfg_req_slice),
+    .cfg_req_addr        (cfg_req_addr),
+    .cfg_req_wdata       (cfg_req_wdata),
+    .stage_rst_n         (stage_rst_n),
+    .stage_time_now      (stage_time_now),
+    .stage_cfg_req_valid (stage_cfg_req_valid),
+    .stage_cfg_req_write (stage_cfg_req_write),
+    .stage_cfg_req_all   (stage_cfg_req_all),
+    .stage_cfg_req_slice (stage_cfg_req_slice),
+    .stage_cfg_req_addr  (stage_cfg_req_addr),
+    .stage_cfg_req_wdata (stage_cfg_req_wdata),
+    .cfg_rsp_valid       (cfg_rsp_valid),
+    .cfg_rsp_error       (cfg_rsp_error),
+    .cfg_rsp_data        (cfg_rsp_data),
+    .slice_desc_valid    (slice_desc_valid),
+    .slice_desc_data     (slice_desc_data),
+    .slice_desc_ready    (slice_desc_ready),
+    .slice_rpt_valid     (slice_rpt_valid),
+    .slice_rpt_data      (slice_rpt_data),
+    .slice_rpt_ready     (slice_rpt_ready),
+    .desc_valid          (desc_valid),
+    .desc_ready          (desc_ready),
+    .desc_data           (desc_data),
+    .s_axi_awvalid       (s_axi_awvalid),
+    .s_axi_awready       (s_axi_awready),
+    .s_axi_awaddr        (s_axi_awaddr),
+    .s_axi_wvalid        (s_axi_wvalid),
+    .s_axi_wready        (s_axi_wready),
+    .s_axi_wdata         (s_axi_wdata),
+    .s_axi_wstrb         (s_axi_wstrb),
+    .s_axi_bvalid        (s_axi_bvalid),
+    .s_axi_bready        (s_axi_bready),
+    .s_axi_bresp         (s_axi_bresp),
+    .s_axi_arvalid       (s_axi_arvalid),
+    .s_axi_arready       (s_axi_arready),
+    .s_axi_araddr        (s_axi_araddr),
+    .s_axi_rvalid        (s_axi_rvalid),
+    .s_axi_rready        (s_axi_rready),
+    .s_axi_rdata         (s_axi_rdata),
+    .s_axi_rresp         (s_axi_rresp),
+    .tod_time            (tod_time)
   );
 
+  // ---------------------------------------------------------------- link stage
+  sbfd_link_stage u_stage (
+    .core_clk            (core_clk),
+    .core_rst_n          (core_rst_n),
+    .test_mode           (test_mode),
+    .band_rst_n          (stage_rst_n),
+    .band_time_now       (stage_time_now),
+    .band_cfg_req_valid  (stage_cfg_req_valid),
+    .band_cfg_req_write  (stage_cfg_req_write),
+    .band_cfg_req_all    (stage_cfg_req_all),
+    .band_cfg_req_slice  (stage_cfg_req_slice),
+    .band_cfg_req_addr   (stage_cfg_req_addr),
+    .band_cfg_req_wdata  (stage_cfg_req_wdata),
+    .band_cfg_rsp_valid  (cfg_rsp_valid[7:4]),
+    .band_cfg_rsp_error  (cfg_rsp_error[7:4]),
+    .band_cfg_rsp_data   (cfg_rsp_data[7:4]),
+    .band_desc_valid     (slice_desc_valid[7:4]),
+    .band_desc_data      (slice_desc_data[7:4]),
+    .band_desc_ready     (slice_desc_ready[7:4]),
+    .band_rpt_valid      (slice_rpt_valid[7:4]),
+    .band_rpt_data       (slice_rpt_data[7:4]),
+    .band_rpt_ready      (slice_rpt_ready[7:4]),
+    .slice_rst_n         (south_rst_n),
+    .slice_time_now      (south_time_now),
+    .slice_cfg_req_valid (south_cfg_req_valid),
+    .slice_cfg_req_write (south_cfg_req_write),
+    .slice_cfg_req_all   (south_cfg_req_all),
+    .slice_cfg_req_slice (south_cfg_req_slice),
+    .slice_cfg_req_addr  (south_cfg_req_addr),
+    .slice_cfg_req_wdata (south_cfg_req_wdata),
+    .slice_cfg_rsp_valid (pin_cfg_rsp_valid[7:4]),
+    .slice_cfg_rsp_error (pin_cfg_rsp_error[7:4]),
+    .slice_cfg_rsp_data  (pin_cfg_rsp_data[7:4]),
+    .slice_desc_valid    (pin_desc_valid[7:4]),
+    .slice_desc_data     (pin_desc_data[7:4]),
+    .slice_desc_ready    (pin_desc_ready[7:4]),
+    .slice_rpt_valid     (pin_rpt_valid[7:4]),
+    .slice_rpt_data      (pin_rpt_data[7:4]),
+    .slice_rpt_ready     (pin_rpt_ready[7:4])
+  );
+
+  // ---------------------------------------------------------------- links of slices 0 to 3
+  assign cfg_rsp_valid[3:0]    = pin_cfg_rsp_valid[3:0];
+  assign cfg_rsp_error[3:0]    = pin_cfg_rsp_error[3:0];
+  assign cfg_rsp_data[3:0]     = pin_cfg_rsp_data[3:0];
+  assign slice_desc_valid[3:0] = pin_desc_valid[3:0];
+  assign slice_desc_data[3:0]  = pin_desc_data[3:0];
+  assign pin_desc_ready[3:0]   = slice_desc_ready[3:0];
+  assign slice_rpt_valid[3:0]  = pin_rpt_valid[3:0];
+  assign slice_rpt_data[3:0]   = pin_rpt_data[3:0];
+  assign pin_rpt_ready[3:0]    = slice_rpt_ready[3:0];
+
   // ---------------------------------------------------------------- slices
+  // Slices 0 to 3 take the shared buses from the band, and slices 4 to 7
+  // from the link stage.
   for (genvar slice = 0; slice < 8; slice++) begin : g_slice
+    localparam bit NORTH = slice < 4;
+
     sbfd_slice u_slice (
       .core_clk          (core_clk),
-      .rst_n             (slice_rst_n),
+      .rst_n             (NORTH ? slice_rst_n : south_rst_n),
       .slice_id          (3'(slice)),
       .hdr_in_valid      (hdr_in_valid[slice]),
       .hdr_in_meta       (hdr_in_meta[slice]),
@@ -454,22 +552,22 @@ module sbfd_top
       .hdr_out_your_disc (hdr_out_your_disc[slice]),
       .hdr_out_seq       (hdr_out_seq[slice]),
       .hdr_out_stamp     (hdr_out_stamp[slice]),
-      .time_now          (time_now[TIME_BITS-1:0]),
-      .cfg_req_valid     (cfg_req_valid),
-      .cfg_req_write     (cfg_req_write),
-      .cfg_req_all       (cfg_req_all),
-      .cfg_req_slice     (cfg_req_slice),
-      .cfg_req_addr      (cfg_req_addr),
-      .cfg_req_wdata     (cfg_req_wdata),
-      .cfg_rsp_valid     (cfg_rsp_valid[slice]),
-      .cfg_rsp_error     (cfg_rsp_error[slice]),
-      .cfg_rsp_data      (cfg_rsp_data[slice]),
-      .desc_valid        (slice_desc_valid[slice]),
-      .desc_ready        (slice_desc_ready[slice]),
-      .desc_data         (slice_desc_data[slice]),
-      .rpt_valid         (slice_rpt_valid[slice]),
-      .rpt_ready         (slice_rpt_ready[slice]),
-      .rpt_data          (slice_rpt_data[slice]),
+      .time_now          (NORTH ? time_now : south_time_now),
+      .cfg_req_valid     (NORTH ? cfg_req_valid : south_cfg_req_valid),
+      .cfg_req_write     (NORTH ? cfg_req_write : south_cfg_req_write),
+      .cfg_req_all       (NORTH ? cfg_req_all : south_cfg_req_all),
+      .cfg_req_slice     (NORTH ? cfg_req_slice : south_cfg_req_slice),
+      .cfg_req_addr      (NORTH ? cfg_req_addr : south_cfg_req_addr),
+      .cfg_req_wdata     (NORTH ? cfg_req_wdata : south_cfg_req_wdata),
+      .cfg_rsp_valid     (pin_cfg_rsp_valid[slice]),
+      .cfg_rsp_error     (pin_cfg_rsp_error[slice]),
+      .cfg_rsp_data      (pin_cfg_rsp_data[slice]),
+      .desc_valid        (pin_desc_valid[slice]),
+      .desc_ready        (pin_desc_ready[slice]),
+      .desc_data         (pin_desc_data[slice]),
+      .rpt_valid         (pin_rpt_valid[slice]),
+      .rpt_ready         (pin_rpt_ready[slice]),
+      .rpt_data          (pin_rpt_data[slice]),
       .scan_en           (scan_en),
       .test_mode         (test_mode),
       .scan_in           (scan_chain[slice]),
