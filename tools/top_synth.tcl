@@ -43,8 +43,9 @@ set_design_rules -same_polarity
 # ============================================================================
 # Design
 # ============================================================================
-# The band stays a module of its own until the netlist is written, so that
-# every one of its cells carries the u_band path that the floorplan fences.
+# The band and the link stage stay modules of their own until the netlist is
+# written, so that every one of their cells carries the u_band or u_stage
+# path that the floorplan fences.
 set sources [list $root/rtl/sbfd_pkg.sv]
 foreach file [lsort [glob $root/rtl/*.sv]] {
   if {[file tail $file] ne "sbfd_pkg.sv"} {
@@ -53,6 +54,7 @@ foreach file [lsort [glob $root/rtl/*.sv]] {
 }
 read_rtl -top sbfd_top -blackbox sbfd_slice -unit_per_file {*}$sources
 set_keep_hierarchy sbfd_band
+set_keep_hierarchy sbfd_link_stage
 read_sdc -read_dir /opt/signoff $root/constraints/sbfd_top/func.sdc
 
 synthesize -effort high
