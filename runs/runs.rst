@@ -43,4 +43,6 @@ t21 top   dont-use in last repair     GDS            +0.3   0        +5.0 n/a   
 x4  top   run t21, layout and timing  sign-off       -33.0  -238     met  n/a      0      184,279  Top closure runs
 x5  top   run t21, whole              sign-off       -33.0  -238     met  n/a      0      184,279  Top closure runs
 t22 top   buffers named by step       GDS            +0.3   0        +5.0 n/a      0      n/a      Top closure runs
+c1  top   t21, sign-off's extraction  final report   -33.1  -240     +3.9 n/a      0      184,279  Timing correlation
+c2  top   t21 repaired on that        final report   -42.1  -477     +4.9 n/a      0      184,329  Timing correlation
 === ===== =========================== ============== ====== ======== ==== ======== ====== ======== =========================

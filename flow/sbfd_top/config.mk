@@ -129,3 +129,7 @@ export DETAILED_ROUTE_ARGS = -droute_end_iter 64 -verbose 1 -drc_report_iter_ste
 # so its hold margin has a name of its own.
 export TOP_ECO_ROUTE_SECONDS    = 600
 export TOP_ECO_HOLD_MARGIN      = $(HOLD_SLACK_MARGIN)
+export TOP_ECO_ROUNDS           = 4
+
+# The final report prints no timing of its own (SKIP_REPORT_METRICS).
+export POST_FINAL_REPORT_TCL    = $(TOP_FLOW)/final_figures.tcl
