@@ -19,5 +19,10 @@ TOP_ROUTING_TCL = $(TOP_ROOT)/tools/top_routing.tcl
 # Sourced by the final report ahead of extraction.
 TOP_EXTRACTION_TCL = $(TOP_ROOT)/tools/top_extraction.tcl
 
+# Sign-off's extraction of the routed design, for the final report and
+# the repair of the routed design. OpenROAD runs it on a DEF.
+TOP_PARASITICS_TCL = $(TOP_ROOT)/tools/top_parasitics.tcl
+TOP_EXTRACTOR_EXE ?= /usr/local/bin/openroad
+
 # Repair of the routed design, sourced by the filler step.
 TOP_ECO_TCL = $(TOP_ROOT)/tools/top_eco.tcl

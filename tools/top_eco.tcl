@@ -8,24 +8,74 @@
 # and the register clock against the core clock, on extracted wires: the
 # clock wires extract 10 to 25% faster than the global routes estimate,
 # the register clock's hops across the band most (run t12). Each change is
-# placed, routed and extracted again. Then the router's own repair of
-# routed designs mends setup, hold and the electrical limits on extracted
-# parasitics, routes the changed nets again, and undoes a round that made
-# things worse.
-set ::clock_tree_built 1
-source $::env(TOP_SDC)
-set_propagated_clock [all_clocks]
+# placed, routed and extracted again. Then rounds of repair mend setup,
+# hold and the electrical limits and route the changed nets again. Every
+# figure here is read on sign-off's extraction, since the router's own
+# read the M7 link stages up to 32 ps faster each, and the repair left
+# sign-off at -33 ps where it read +0.3 ps (runs t21 and x5).
 
 # The filler step sets no cell apart, where every other step takes the
 # flow's list: without it, hold repair here used 277 HB1xp67 and HB2xp67
 # cells (run t19), which the platform's list bars.
 set_dont_use $::env(DONT_USE_CELLS)
 
-# The extraction hands its result straight to the timer, for every corner.
-set ::eco_extract [list -for_timing -ext_model_file $::env(RCX_RULES)]
-set ::eco_route   [list -droute_end_iter 20 -droute_time_limit $::env(TOP_ECO_ROUTE_SECONDS) -verbose 0]
-extract_parasitics {*}$::eco_extract
+# ============================================================================
+# Sign-off's parasitics
+# ============================================================================
+source [file join [file dirname [info script]] top_parasitics.tcl]
 
+set ::eco_def   $::env(RESULTS_DIR)/5_3_eco.def
+set ::eco_spef  $::env(RESULTS_DIR)/5_3_eco.spef
+set ::eco_route [list -droute_end_iter 20 -droute_time_limit $::env(TOP_ECO_ROUTE_SECONDS) -verbose 0]
+
+proc eco_read {} {
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::eco_spef
+  }
+}
+
+proc eco_extract {} {
+  write_def $::eco_def
+  top_signoff_extract $::eco_def $::eco_spef
+  eco_read
+}
+
+# The SDC's port budgets ask for clock arrivals, so it is sourced on the
+# extracted wires, and the file is read again after it, as sign-off does.
+eco_extract
+set ::clock_tree_built 1
+source $::env(TOP_SDC)
+set_propagated_clock [all_clocks]
+eco_read
+
+# Sign-off's timer checks slew on nets that the case analysis holds, such
+# as the inverted test_mode across the band (330 ps in run x5), where the
+# router's timer gives them none. The slew count and the repair of the
+# electrical limits therefore run with test_mode free, and the SDC's
+# value is set again after them.
+proc eco_slew_count {} {
+  unset_case_analysis [get_ports test_mode]
+  set count [sta::max_slew_violation_count]
+  set_case_analysis 0 [get_ports test_mode]
+  return $count
+}
+
+proc eco_figures {} {
+  list [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]] \
+    [eco_slew_count]
+}
+
+proc eco_report {label} {
+  lassign [eco_figures] setup hold slews
+  puts [format "ECO %s: setup %.1f ps, hold %.1f ps, %d pins over the slew limit" \
+    $label $setup $hold $slews]
+}
+
+eco_report routed
+
+# ============================================================================
+# Clock balance
+# ============================================================================
 source $::env(TOP_FLOW)/clock_balance.tcl
 
 proc eco_settle {} {
@@ -33,18 +83,58 @@ proc eco_settle {} {
   foreach inst $::cb_added { $inst setPlacementStatus FIRM }
   global_route -end_incremental
   detailed_route {*}$::eco_route
-  extract_parasitics {*}$::eco_extract
+  eco_extract
 }
 
 cb_balance eco_settle eco
 report_clock_skew
+eco_report balanced
 
-repair_routed_timing -rounds 4 -setup_margin 0 -hold_margin $::env(TOP_ECO_HOLD_MARGIN) \
-  -extract_args [list -ext_model_file $::env(RCX_RULES)] -route_args $::eco_route
+# ============================================================================
+# Repair rounds
+# ============================================================================
+# A round that leaves the setup or hold miss larger, or more pins over
+# the slew limit, than before it is taken back with its wires. The rounds
+# end there, once nothing misses, or after a round that gained nothing.
+proc eco_misses {} {
+  lassign [eco_figures] setup hold slews
+  set hold_miss [expr {min($hold - $::env(TOP_ECO_HOLD_MARGIN), 0.0)}]
+  list [expr {min($setup, 0.0)}] $hold_miss [expr {-double($slews)}]
+}
 
-# The repair leaves its own working parasitics; the figures are read on
-# a full extraction.
-extract_parasitics {*}$::eco_extract
+for {set round 1} {$round <= $::env(TOP_ECO_ROUNDS)} {incr round} {
+  set before [eco_misses]
+  if {[tcl::mathop::+ {*}$before] == 0} break
+
+  begin_trial
+  global_route -start_incremental
+  unset_case_analysis [get_ports test_mode]
+  repair_design
+  set_case_analysis 0 [get_ports test_mode]
+  repair_timing -setup -setup_margin 0 -repair_tns 100
+  repair_timing -hold -hold_margin $::env(TOP_ECO_HOLD_MARGIN)
+  detailed_placement
+  global_route -end_incremental
+  detailed_route {*}$::eco_route
+  eco_extract
+
+  set after [eco_misses]
+  if {[lsearch -exact [lmap old $before new $after { expr {$new < $old} }] 1] >= 0} {
+    end_trial -undo
+    eco_report "round $round undone"
+    break
+  }
+  end_trial -keep
+  eco_report "round $round"
+  if {[tcl::mathop::+ {*}$after] == [tcl::mathop::+ {*}$before]} break
+}
+
+# ============================================================================
+# Figures
+# ============================================================================
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
+unset_case_analysis [get_ports test_mode]
+report_check_types -max_slew -max_capacitance -violators -digits 1
+set_case_analysis 0 [get_ports test_mode]

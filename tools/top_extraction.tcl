@@ -1,12 +1,30 @@
 # ============================================================================
-# top_extraction.tcl : extraction settings of the final report
+# top_extraction.tcl : sign-off's extraction in the final report
 # ============================================================================
-# While detailed routing leaves shorts, extraction refuses the layout
-# (RCX-0577) and the final report stops without timing. The faults are
-# kept in the extraction here; the router's report counts them.
-if {[info commands ::top_extract_parasitics] eq ""} {
-  rename ::extract_parasitics ::top_extract_parasitics
+# The final report extracts, writes 6_final.spef and reads it back once.
+# Here the extraction is sign-off's, run on the final DEF that the report
+# has just written, and the file is read for each corner, since one read
+# leaves the fast corner's hold some ps off. The router's own extraction,
+# which refused a route with shorts (RCX-0577) unless told to keep going,
+# is no longer called.
+source [file join [file dirname [info script]] top_parasitics.tcl]
+
+set ::top_final_spef $::env(RESULTS_DIR)/6_final.spef
+
+if {[info commands ::top_router_read_spef] eq ""} {
+  rename ::read_spef ::top_router_read_spef
+
   proc ::extract_parasitics {args} {
-    ::top_extract_parasitics -allow_connection_faults {*}$args
+    top_signoff_extract $::env(RESULTS_DIR)/6_final.def $::top_final_spef
+  }
+  proc ::write_spef {file} {
+    if {[file normalize $file] ne [file normalize $::top_final_spef]} {
+      file copy -force $::top_final_spef $file
+    }
+  }
+  proc ::read_spef {file} {
+    foreach corner $::env(CORNERS) {
+      ::top_router_read_spef -corner $corner $file
+    }
   }
 }
