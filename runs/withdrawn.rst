@@ -7,7 +7,7 @@ Withdrawn-shape check
 ======================
 
 ``check_withdrawn.sh`` fails any netlist, DEF or GDS that names the
-withdrawn ``fakeram_256x128``. Run c1 showed it fail on a bad input, on the
+withdrawn ``fakeram_256x128``. Run k1 showed it fail on a bad input, on the
 working tree of commit 7c1b140 with the changes of this record, and pass on
 the databases of run t21.
 
