@@ -16,6 +16,12 @@ package sbfd_model_pkg;
   localparam int BAND_REPORTS    = 32;
   localparam int MAX_MULTIPLIER  = 5;
 
+  // A written slice register holds its value from the seventh core edge
+  // after the AXI edge that takes the write, in every slice (interface,
+  // section 2.1). Counted from the cycle that ends with that AXI edge, the
+  // value is first seen in cycle 8.
+  localparam int REGISTER_WRITE_CYCLES = 8;
+
   localparam logic [15:0] SBFD_PORT = 16'd7784;
   localparam logic [31:0] ID_VALUE  = 32'h5BFD_0100;
 

@@ -44,6 +44,8 @@ case $level in
       --lef "$kit/asap7sc7p5t_28_R_1x_220121a.lef" --lef "$kit/asap7sc7p5t_28_L_1x_220121a.lef" \
       --lef "$kit/asap7sc7p5t_28_SL_1x_220121a.lef"
     run "scan shift" make --no-print-directory scan-shift-top
+    run "reset X check" make --no-print-directory xcheck-top
+    run "workload at gate level" make --no-print-directory workload-gate
     run "flat timing" make --no-print-directory flat-timing
     # The top grid's drop with each slice's current spread over its pins.
     # A slice's power is its own sign-off's; the top's cells' power is the

@@ -2,25 +2,31 @@
 # ============================================================================
 # reset_xcheck.sh : known control outputs after reset, from an X start
 # ============================================================================
-# Usage: reset_xcheck.sh WORK [SLICE_NETLIST]
+# Usage: reset_xcheck.sh WORK [SLICE_NETLIST [TOP_NETLIST]]
 # The RTL top runs in four states from X, each reset held for its minimum
 # length, then idles. With a slice netlist the same is done for the slice
-# at gate level.
+# at gate level, and with a top netlist too for the top, whose eight slice
+# instances take the slice netlist.
 set -uo pipefail
 
 root=$(cd "$(dirname "${BASH_SOURCE[0]}")/.." && pwd)
 work=${1:-}
 netlist=${2:-}
+top_netlist=${3:-}
 seconds=${XCHECK_SECONDS:-900}
 
 if [ -z "$work" ]; then
-  echo "usage: reset_xcheck.sh WORK [SLICE_NETLIST]"
+  echo "usage: reset_xcheck.sh WORK [SLICE_NETLIST [TOP_NETLIST]]"
   exit 2
 fi
-if [ -n "$netlist" ] && [ ! -r "$netlist" ]; then
-  echo "FAIL no netlist $netlist"
-  exit 2
-fi
+
+# A netlist named but empty or missing fails, never skips its run.
+for index in 2 3; do
+  if [ $# -ge $index ] && [ ! -r "${!index}" ]; then
+    echo "FAIL no netlist '${!index}'"
+    exit 2
+  fi
+done
 mkdir -p "$work"
 work=$(cd "$work" && pwd)
 
@@ -60,6 +66,19 @@ if [ -n "$netlist" ]; then
     echo "$root/tb/xcheck/sbfd_slice_xcheck_tb.sv"
   } >"$work/slice.f"
   run sbfd_slice_netlist gate sbfd_slice_xcheck_tb "$work/slice.f" || status=1
+fi
+
+# Top netlist
+if [ -n "$top_netlist" ]; then
+  {
+    echo "+define+SBFD_XCHECK_NETLIST"
+    echo "$work/cells.v"
+    echo "$root/tb/models/fakeram_256x64.sv"
+    realpath "$netlist"
+    realpath "$top_netlist"
+    echo "$root/tb/xcheck/sbfd_xcheck_tb.sv"
+  } >"$work/top_netlist.f"
+  run sbfd_top_netlist gate sbfd_xcheck_tb "$work/top_netlist.f" || status=1
 fi
 
 exit $status

@@ -409,6 +409,13 @@ module sbfd_tb;
   longint          headers_out = 0;
   longint          window_first = NEVER;
   longint          window_last  = NEVER;
+  longint          headers_checked [8];
+  longint          desc_stalls = 0;
+  longint          stamps_across_halves = 0;
+  longint          desc_stamps_compared = 0;
+  int              stamp_half [longint];
+  logic [47:0]     visit_stamp [longint];
+  int              visit_stamp_half [longint];
 
   // register port
   int              cfg_latency = 8;
@@ -467,7 +474,16 @@ module sbfd_tb;
     return 1'b0;
   endfunction
 
-  function automatic void check_time32(longint m, logic [31:0] stamp, string what);
+  function automatic void compare_stamps(longint m);
+    desc_stamps_compared++;
+    if (visit_stamp[m][31:0] !== seen_time[m])
+      fail($sformatf("descriptor stamp %h of a visit in cycle %0d differs from the reflected stamp %h",
+                     visit_stamp[m], m, seen_time[m]));
+  endfunction
+
+  // Slices 0 to 3 and 4 to 7 take the time from the band by paths of their
+  // own, so the comparisons between the two halves are counted.
+  function automatic void check_time32(int p, longint m, logic [31:0] stamp, string what);
     real t_end;
     bit  loose;
     t_end = cycle_time[m % CYCLE_RING] + 0.001;
@@ -476,9 +492,14 @@ module sbfd_tb;
       if (seen_time[m] !== stamp)
         fail($sformatf("%s stamp %h differs from %h seen by another pipe in the same cycle",
                        what, stamp, seen_time[m]));
+      else if (stamp_half[m] != p / 4)
+        stamps_across_halves++;
       return;
     end
     seen_time[m] = stamp;
+    stamp_half[m] = p / 4;
+    if (visit_stamp.exists(m))
+      compare_stamps(m);
     if (loose && stamp == 32'd0)
       return;
     if (!time_sample_ok({32'd0, stamp}, 32, t_end, loose || m < stale_until))
@@ -727,6 +748,10 @@ module sbfd_tb;
         latency_min = latency;
       if (latency > latency_max)
         latency_max = latency;
+      if (latency != HEADER_LATENCY)
+        fail($sformatf("pipe %0d header tagged in cycle %0d left after %0d cycles", p,
+                       c - latency, latency));
+      headers_checked[p]++;
       if (c >= window_first && c <= window_last)
         headers_out++;
       if ($isunknown(got))
@@ -762,7 +787,7 @@ module sbfd_tb;
       if (got !== other)
         fail($sformatf("pipe %0d reflected header of cycle %0d: got %h expected %h",
                        p, m, got, other));
-      check_time32(m, got.stamp, $sformatf("pipe %0d reflected", p));
+      check_time32(p, m, got.stamp, $sformatf("pipe %0d reflected", p));
     end else if (got !== wanted && !other_ok) begin
       fail($sformatf("pipe %0d header of cycle %0d: got %h expected %h", p, m, got, wanted));
     end
@@ -829,6 +854,20 @@ module sbfd_tb;
         fail($sformatf("descriptor stamp %h is no time-of-day sample before its visit", d.stamp));
     end else if (!time_sample_ok({16'd0, d.stamp}, 48, cycle_time[c % CYCLE_RING] + 0.001, 1'b1))
       fail($sformatf("descriptor stamp %h is no time-of-day sample", d.stamp));
+
+    // against the other slices' probes and the reflected stamps of the visit
+    if (visit >= 0) begin
+      if (!visit_stamp.exists(visit)) begin
+        visit_stamp[visit] = d.stamp;
+        visit_stamp_half[visit] = k / 4;
+        if (seen_time.exists(visit))
+          compare_stamps(visit);
+      end else if (visit_stamp[visit] !== d.stamp)
+        fail($sformatf("slice %0d descriptor stamp %h differs from %h of another slice's visit in the same cycle",
+                       k, d.stamp, visit_stamp[visit]));
+      else if (visit_stamp_half[visit] != k / 4)
+        stamps_across_halves++;
+    end
     if (last_tx48_valid[k] && d.stamp - last_tx48[k] >= 48'h8000_0000_0000)
       fail($sformatf("slice %0d descriptor stamp %h runs back from %h", k, d.stamp, last_tx48[k]));
     last_tx48[k] = d.stamp;
@@ -886,6 +925,8 @@ module sbfd_tb;
         fail("descriptor withdrawn or changed before it was taken");
     end
     prev_desc_stall = desc_valid === 1'b1 && desc_ready === 1'b0;
+    if (prev_desc_stall && c >= window_first && c <= window_last)
+      desc_stalls++;
     prev_desc_data = desc_data;
     if (band_in_reset(c) && desc_valid !== 1'b0)
       fail("desc_valid set during a core reset");
@@ -1720,21 +1761,25 @@ module sbfd_tb;
   // ==========================================================================
   // End of run
   // ==========================================================================
-  task automatic finish_run();
-    longint pass;
+  // The most frequent interval between probes of one session, -1 for none.
+  function automatic longint slice_pass(int k);
     longint mode;
     longint gap;
+    mode = -1;
+    if (pass_gaps[k].first(gap))
+      do begin
+        if (mode < 0 || pass_gaps[k][gap] > pass_gaps[k][mode])
+          mode = gap;
+      end while (pass_gaps[k].next(gap));
+    return mode;
+  endfunction
+
+  task automatic finish_run();
+    longint pass;
     pass = -1;
-    for (int k = 0; k < 8 + dynamic_zero; k++) begin
-      mode = -1;
-      if (pass_gaps[k].first(gap))
-        do begin
-          if (mode < 0 || pass_gaps[k][gap] > pass_gaps[k][mode])
-            mode = gap;
-        end while (pass_gaps[k].next(gap));
-      if (mode > pass)
-        pass = mode;
-    end
+    for (int k = 0; k < 8 + dynamic_zero; k++)
+      if (slice_pass(k) > pass)
+        pass = slice_pass(k);
     if (pass < 0)
       fail("no session was probed in two consecutive passes, so no sweep pass was measured");
     if (latency_max < 0)
@@ -1854,7 +1899,35 @@ module sbfd_tb;
     run_for(3 * PASS_CYCLES + 400);
     window_last = cyc;
     ready_percent = 100;
+    wait_cycles(1);
+    check_workload_window();
     settle_and_check();
+  endtask
+
+  // Every pipe carried a header in every cycle of the window, every slice's
+  // sweep ran whole passes, the port stalled, and stamps were compared
+  // between the two halves of the stack.
+  task automatic check_workload_window();
+    longint cycles;
+    cycles = window_last - window_first + 1;
+    for (int p = 0; p < 8 + dynamic_zero; p++)
+      if (headers_checked[p] < cycles)
+        fail($sformatf("pipe %0d: %0d headers out in a window of %0d cycles", p,
+                       headers_checked[p], cycles));
+    if (headers_out < 8 * cycles)
+      fail($sformatf("%0d headers out of 8 pipes in %0d cycles", headers_out, cycles));
+    // The pass is read at the port, where a stall can move a probe by a cycle.
+    for (int k = 0; k < 8 + dynamic_zero; k++)
+      if (slice_pass(k) < 0 || slice_pass(k) > 2048)
+        fail($sformatf("slice %0d: sweep pass %0d cycles, the specification allows up to 2,048",
+                       k, slice_pass(k)));
+    if (desc_stalls == 0)
+      fail("the descriptor port never held a descriptor back");
+    if (stamps_across_halves == 0 || desc_stamps_compared == 0)
+      fail($sformatf("stamps compared: %0d between slices 0 to 3 and 4 to 7, %0d descriptor against reflected",
+                     stamps_across_halves, desc_stamps_compared));
+    note($sformatf("workload: %0d cycles, %0d port stalls, %0d stamp pairs across the halves, %0d descriptor stamps against reflected ones",
+                   cycles, desc_stalls, stamps_across_halves, desc_stamps_compared));
   endtask
 
   // ==========================================================================
@@ -2539,7 +2612,129 @@ module sbfd_tb;
       if (kind == 0 || kind == 3)
         bring_up();
     end
+
+    access_at_reset_end_cases();
+    bring_up();
     settle_and_check();
+  endtask
+
+  // ==========================================================================
+  // Register access waiting at the end of a core reset
+  // ==========================================================================
+  // A register access raised as a minimum-length core reset ends, timed so
+  // that the slave starts it at the AXI edge on e5 or e6 (specification,
+  // section 12). The band leaves reset at e4 but the slices' own reset registers
+  // only at e7, so the bridge must hold the request until then. slice is
+  // the target of a read of SLICE_INFO, or -1 for a broadcast write of
+  // DISC_PREFIX.
+  localparam int RESET_ACCESS_WAIT = 300;
+
+  longint reset_access_failures = 0;
+
+  task automatic access_at_reset_end(int slice, int start_edge);
+    logic [17:0] addr;
+    logic [31:0] data;
+    logic [31:0] wanted;
+    logic [1:0]  resp;
+    longint      hand;
+    longint      answer;
+    string       what;
+    bit          fire;
+
+    addr = (slice < 0) ? slice_addr(-1, REG_DISC_PREFIX) : slice_addr(slice, REG_SLICE_INFO);
+    wanted = (slice < 0) ? {13'd0, disc_prefix ^ 19'(start_edge)} :
+                           {16'(SESSIONS), 13'd0, 3'(slice)};
+    what = (slice < 0) ? $sformatf("broadcast write at e%0d", start_edge) :
+                         $sformatf("read of slice %0d at e%0d", slice, start_edge);
+
+    // reset of minimum length, released so the wanted AXI edge falls on e5 or e6
+    wait_cycles(1);
+    core_reset_assert();
+    wait_cycles(16);
+    while ((axi_clk === 1'b1) != (start_edge == 6))
+      wait_cycles(1);
+    core_reset_release();
+
+    // IDLE takes the request at e1 or e2, the address handshake is at e3 or
+    // e4, and the slave starts the access two edges later.
+    fork
+      forget_old_epoch();
+      begin
+        while (axi_clk !== 1'b0)
+          @(negedge core_clk);
+        if (slice < 0) begin
+          s_axi_awaddr  = addr;
+          s_axi_wdata   = wanted;
+          s_axi_wstrb   = 4'hF;
+          s_axi_awvalid = 1'b1;
+          s_axi_wvalid  = 1'b1;
+        end else begin
+          s_axi_araddr  = addr;
+          s_axi_arvalid = 1'b1;
+        end
+        hand = -1;
+        while (hand < 0 && cyc - core_rise < 20) begin
+          fire = (slice < 0) ? s_axi_awready === 1'b1 && s_axi_wready === 1'b1 :
+                               s_axi_arready === 1'b1;
+          wait_cycles(1);
+          if (fire)
+            hand = cyc;
+          else
+            wait_cycles(1);
+        end
+        s_axi_awvalid = 1'b0;
+        s_axi_wvalid  = 1'b0;
+        s_axi_arvalid = 1'b0;
+        if (hand != core_rise + start_edge - 2)
+          fail($sformatf("%s: address handshake in cycle %0d, planned for e%0d", what,
+                         hand - core_rise, start_edge - 2));
+
+        answer = -1;
+        while (answer < 0 && cyc - core_rise < RESET_ACCESS_WAIT) begin
+          if ((slice < 0) ? s_axi_bvalid === 1'b1 : s_axi_rvalid === 1'b1) begin
+            answer = cyc;
+            resp = (slice < 0) ? s_axi_bresp : s_axi_rresp;
+            data = s_axi_rdata;
+          end
+          wait_cycles(1);
+        end
+      end
+    join
+
+    // A hung access is answered with an error by the next core reset.
+    if (answer < 0) begin
+      reset_access_failures++;
+      fail($sformatf("%s: no response %0d cycles after the core reset ended (%0.1f ns), the register port hangs",
+                     what, RESET_ACCESS_WAIT, $realtime));
+      return;
+    end
+    note($sformatf("%s: response %0d in cycle e%0d", what, resp, answer - core_rise));
+    if (resp !== 2'b00)
+      fail($sformatf("%s: response %0d, expected OKAY", what, resp));
+    else if (slice >= 0 && data !== wanted)
+      fail($sformatf("%s: SLICE_INFO %h, expected %h", what, data, wanted));
+
+    // the broadcast write reached every slice
+    if (slice < 0 && resp === 2'b00) begin
+      for (int k = 0; k < 8 + dynamic_zero; k++) begin
+        models[k].schedule_write(cyc - cycle0, REG_DISC_PREFIX[13:2], wanted);
+        reg_read(slice_addr(k, REG_DISC_PREFIX), data, resp, 0);
+        if (resp !== 2'b00 || data !== wanted)
+          fail($sformatf("%s: slice %0d DISC_PREFIX %h response %0d, expected %h", what, k,
+                         data, resp, wanted));
+      end
+    end
+  endtask
+
+  // Each slice in turn and a broadcast write, at both phases of axi_clk.
+  task automatic access_at_reset_end_cases();
+    fill_mode = 0;
+    for (int start_edge = 5; start_edge <= 6 + dynamic_zero; start_edge++)
+      for (int slice = -1; slice < 8 + dynamic_zero; slice++)
+        access_at_reset_end(slice, start_edge);
+    core_reset();
+    note($sformatf("register access at the end of a core reset: %0d of 18 cases hung",
+                   reset_access_failures));
   endtask
 
   // ==========================================================================
@@ -2909,6 +3104,236 @@ module sbfd_tb;
   endtask
 
   // ==========================================================================
+  // Run: the link stage between the band and slices 4 to 7
+  // ==========================================================================
+  localparam logic [31:0] STAGE_DISC     = 32'h57A6_0000;
+  localparam int          STAGE_SESSIONS = 64;
+
+  // Descriptor transfers at the port, counted at the rising edge: the
+  // longest run in which each transfer comes from a slice other than the
+  // one before it.
+  bit     stage_watch = 1'b0;
+  int     port_last_slice = -1;
+  longint port_last_edge = -1;
+  longint port_run = 0;
+  longint port_longest_run = 0;
+
+  always @(posedge core_clk) begin
+    if (stage_watch && desc_valid === 1'b1 && desc_ready === 1'b1) begin
+      if (cyc == port_last_edge + 1 && int'(desc_data[127:125]) != port_last_slice)
+        port_run++;
+      else
+        port_run = 1;
+      if (port_run > port_longest_run)
+        port_longest_run = port_run;
+      port_last_slice = desc_data[127:125];
+      port_last_edge = cyc;
+    end
+  end
+
+  // Sessions 0 to STAGE_SESSIONS - 1 of every slice, probed every pass, so
+  // a sweeping slice sends one descriptor every two cycles for a stretch.
+  task automatic stage_bring_up();
+    bring_up();
+    write_ok(slice_addr(-1, context_offset(0, 1'b0)), STAGE_DISC);
+    for (int s = 0; s < STAGE_SESSIONS + dynamic_zero; s++)
+      write_ok(slice_addr(-1, context_offset(s, 1'b1)), config_word(5, 1'b1, 16'(s)));
+  endtask
+
+  task automatic stage_sweep(int first, int last, bit on);
+    for (int k = first; k <= last + dynamic_zero; k++) begin
+      for (int s = 0; s < STAGE_SESSIONS + dynamic_zero; s++)
+        peer_answers[k][s] = on ? -1 : 0;
+      write_ok(slice_addr(k, REG_CTRL), {29'd0, CTRL_REFLECT | CTRL_MATCH | (on ? CTRL_SWEEP : 3'b000)});
+    end
+  endtask
+
+  // Two stalls in each stretch of probes, their start and length moved by
+  // one cycle from pass to pass, so ready falls and rises on either beat.
+  task automatic stage_stalls(int first, int last, int passes);
+    longint      start;
+    logic [31:0] deferred;
+    logic [1:0]  resp;
+    port_longest_run = 0;
+    stage_sweep(first, last, 1'b1);
+    for (int pass = 0; pass < passes + dynamic_zero; pass++) begin
+      start = next_visit(0, cyc + 40);
+      wait_until(start + 8 + pass);
+      ready_percent = 0;
+      wait_cycles(28 + pass);
+      ready_percent = 100;
+      wait_until(start + 70 + 2 * pass);
+      ready_percent = 0;
+      wait_cycles(33 + pass);
+      ready_percent = 100;
+      run_for(2 * STAGE_SESSIONS + 200);
+    end
+    stage_sweep(first, last, 1'b0);
+    if (port_longest_run < 24)
+      fail($sformatf("slices %0d and %0d: longest run of alternating descriptors %0d, the links never ran at full rate",
+                     first, last, port_longest_run));
+    for (int k = first; k <= last + dynamic_zero; k++) begin
+      reg_read(slice_addr(k, REG_COUNTERS + 14'(4 * CNT_DEFERRED)), deferred, resp, 0);
+      if (deferred == 0)
+        fail($sformatf("slice %0d deferred no probe, so the stalls never reached it", k));
+    end
+    note($sformatf("slices %0d and %0d: %0d alternating descriptors in a row at the port", first,
+                   last, port_longest_run));
+    wait_cycles(200);
+    drain_reports();
+  endtask
+
+  // Reads and writes of slices 3 and 4 one after the other, whose responses
+  // reach the band one cycle apart, and broadcast writes that collect both.
+  task automatic stage_registers();
+    logic [17:0] entry [2];
+    logic [31:0] data;
+    logic [1:0]  resp;
+    longint      start;
+    longint      took [2];
+    for (int i = 0; i < 2 + dynamic_zero; i++)
+      entry[i] = REG_REFLECTOR + 14'(8 * (14 + i));
+    for (int round = 0; round < 4 + dynamic_zero; round++)
+      for (int i = 0; i < 2 + dynamic_zero; i++) begin
+        write_ok(slice_addr(3, entry[i]), 32'h3300_0000 | (round << 8) | i);
+        write_ok(slice_addr(4, entry[i]), 32'h4400_0000 | (round << 8) | i);
+        read_check(slice_addr(3, entry[i]));
+        read_check(slice_addr(4, entry[i]));
+        read_check(slice_addr(4, entry[i]));
+        read_check(slice_addr(3, entry[i]));
+      end
+
+    // the slower response, seen from the port
+    for (int k = 3; k <= 4 + dynamic_zero; k++) begin
+      wait_slot();
+      start = cyc;
+      reg_read(slice_addr(k, REG_SLICE_INFO), data, resp);
+      took[k - 3] = cyc - start;
+    end
+
+    // A response of slice 4 reaches the band one cycle after one of slice 3,
+    // which the port shows as no delay or one AXI cycle.
+    if (took[1] != took[0] && took[1] != took[0] + 2)
+      fail($sformatf("reads of slices 3 and 4 took %0d and %0d cycles", took[0], took[1]));
+    note($sformatf("reads of slices 3 and 4 took %0d and %0d cycles", took[0], took[1]));
+
+    stage_write_edge();
+
+    write_ok(slice_addr(-1, entry[0]), 32'hBBBB_0001);
+    for (int k = 0; k < 8 + dynamic_zero; k++)
+      read_check(slice_addr(k, entry[0]));
+    reg_write(slice_addr(-1, context_offset(STAGE_SESSIONS, 1'b1)), config_word(6, 1'b1, 16'd0), resp);
+    if (resp !== 2'b10)
+      fail($sformatf("broadcast configuration with multiplier 6 answered %0d", resp));
+  endtask
+
+  // A reflector entry enabled by a broadcast write while every pipe carries
+  // a request to it in every cycle. The model takes the write in the cycle
+  // that the interface gives, so a slice that sees it a cycle early or late
+  // reflects a header that the model passes, or the other way round.
+  localparam logic [31:0] STAGE_EDGE_DISC = 32'h57A6_E012;
+
+  task automatic stage_write_edge();
+    logic [13:0] entry;
+    longint      t;
+    longint      hand;
+    int          saved;
+    header_t     h;
+    entry = REG_REFLECTOR + 14'(8 * 12);
+    write_ok(slice_addr(-1, entry), STAGE_EDGE_DISC);
+    t = cyc + 60;
+    while (!slot_cycle(t))
+      t++;
+    for (longint m = t - 4; m <= t + 24 + dynamic_zero; m++)
+      for (int p = 0; p < 8 + dynamic_zero; p++) begin
+        h = request_header(p);
+        h.your_disc = STAGE_EDGE_DISC;
+        queue_header(p, m, h);
+      end
+    saved = cfg_latency;
+    cfg_latency = REGISTER_WRITE_CYCLES;
+    write_at(t, slice_addr(-1, entry + 14'd4), 32'd1, hand);
+    cfg_latency = saved;
+    if (hand + REGISTER_WRITE_CYCLES < t - 2 || hand + REGISTER_WRITE_CYCLES > t + 22)
+      fail($sformatf("reflector write taken in cycle %0d, outside the requests around %0d", hand,
+                     t + REGISTER_WRITE_CYCLES));
+    wait_cycles(60);
+  endtask
+
+  // A register read of slice 5 whose request or response is in the stage
+  // when the register reset starts; the next read must get its own answer.
+  task automatic stage_axi_reset(int delay);
+    logic [31:0] data;
+    logic [1:0]  resp;
+    longint      start;
+    fork
+      reg_read(slice_addr(5, REG_SLICE_INFO), data, resp, 0);
+      begin
+        start = cyc;
+        while (s_axi_arready !== 1'b1 && cyc - start < 40)
+          wait_cycles(1);
+        wait_cycles(delay);
+        axi_reset(8);
+      end
+    join
+    read_check(slice_addr(6, REG_SLICE_INFO));
+    read_check(slice_addr(4, REG_CTRL));
+  endtask
+
+  task automatic test_stage();
+    power_up();
+    learn_axi_phase();
+    for (int k = 0; k < 8 + dynamic_zero; k++)
+      models[k].exact_sweep = 1'b0;
+    desc_mode = 1;
+    peer_delay_min = 30;
+    peer_delay_max = 30;
+    fill_mode = 2;
+    stage_watch = 1'b1;
+    stage_bring_up();
+
+    // links at full rate, port stalled and released
+    stage_stalls(4, 5, 4);
+    stage_stalls(6, 7, 4);
+
+    // register accesses across the stage
+    stage_registers();
+
+    // each reset alone, then all three, with the links of 4 and 5 streaming
+    stage_sweep(4, 5, 1'b1);
+    for (int delay = 0; delay < 12 + dynamic_zero; delay += 2)
+      stage_axi_reset(delay);
+    wait_until(next_visit(0, cyc + 40) + 20);
+    tod_reset(16);
+    run_for(400);
+    check_time_registers(1'b0);
+    for (int offset = 0; offset < 2 + dynamic_zero; offset++) begin
+      wait_until(next_visit(0, cyc + 40) + 20 + offset);
+      core_reset(16);
+      stage_bring_up();
+      stage_sweep(4, 5, 1'b1);
+    end
+    wait_until(next_visit(0, cyc + 40) + 21);
+    fork
+      begin
+        core_reset_assert();
+        wait_cycles(16);
+        core_reset_release();
+        forget_old_epoch();
+      end
+      axi_reset(8);
+      tod_reset(16);
+    join
+    stage_bring_up();
+    stage_sweep(4, 5, 1'b1);
+    run_for(PASS_CYCLES);
+
+    if (stamps_across_halves == 0)
+      fail("no stamp was compared between slices 0 to 3 and 4 to 7");
+    settle_and_check(1'b0);
+  endtask
+
+  // ==========================================================================
   // Main
   // ==========================================================================
   initial begin
@@ -2955,6 +3380,7 @@ module sbfd_tb;
       "registers":      begin max_cycles = 40000;  test_registers();      end
       "oversubscribed": begin max_cycles = 120000; test_oversubscribed(); end
       "rounds":         begin max_cycles = 60000;  test_rounds();         end
+      "stage":          begin max_cycles = 60000;  test_stage();          end
       default:          fail($sformatf("no run named %s", test_name));
     endcase
     finish_run();

@@ -122,13 +122,21 @@ module sbfd_xcheck_tb;
   // Checks
   // ==========================================================================
   // Sampled on the falling edge, from the release of each reset on. The
-  // slice links are the band's side of each slice's ports.
-  int unknown = 0;
+  // slice links are seen on the band's side and at the slices' pins, with
+  // the link stage between for slices 4 to 7.
+  int      unknown = 0;
+  int      unknown_samples [string];
+  realtime unknown_first [string];
+  string   unknown_value [string];
 
   task automatic check(string name, logic [7:0] value);
     if ($isunknown(value)) begin
-      if (unknown < 20)
-        $display("XCHECK %0t ps: %s is %b", $realtime, name, value);
+      if (!unknown_samples.exists(name)) begin
+        unknown_samples[name] = 0;
+        unknown_first[name] = $realtime;
+        unknown_value[name] = $sformatf("%b", value);
+      end
+      unknown_samples[name]++;
       unknown++;
     end
   endtask
@@ -137,6 +145,15 @@ module sbfd_xcheck_tb;
     if (core_acted) begin
       check("hdr_out_valid", hdr_out_valid);
       check("desc_valid", desc_valid);
+    end
+    if (core_acted && axi_acted && tod_acted)
+      check("scan_out", scan_out);
+  end
+
+  // A netlist keeps the ports alone, so its run leaves out the links.
+`ifndef SBFD_XCHECK_NETLIST
+  always @(negedge core_clk) begin
+    if (core_acted) begin
       check("slice rst_n", dut.slice_rst_n);
       check("slice cfg_req_valid", dut.cfg_req_valid);
       check("slice cfg_rsp_valid", dut.cfg_rsp_valid);
@@ -144,8 +161,16 @@ module sbfd_xcheck_tb;
       check("slice desc_ready", dut.slice_desc_ready);
       check("slice rpt_valid", dut.slice_rpt_valid);
       check("slice rpt_ready", dut.slice_rpt_ready);
+      check("stage rst_n", dut.south_rst_n);
+      check("stage cfg_req_valid", dut.south_cfg_req_valid);
+      check("pin cfg_rsp_valid", dut.pin_cfg_rsp_valid);
+      check("pin desc_valid", dut.pin_desc_valid);
+      check("pin desc_ready", dut.pin_desc_ready);
+      check("pin rpt_valid", dut.pin_rpt_valid);
+      check("pin rpt_ready", dut.pin_rpt_ready);
     end
   end
+`endif
 
   always @(negedge axi_clk) begin
     if (axi_acted) begin
@@ -164,6 +189,9 @@ module sbfd_xcheck_tb;
     if (unknown == 0) begin
       $display("XCHECK PASS %0d idle cycles after the resets, at %0t ps", IDLE_CYCLES, $realtime);
     end else begin
+      foreach (unknown_samples[name])
+        $display("XCHECK %s unknown in %0d samples, first at %0t ps as %s", name,
+                 unknown_samples[name], unknown_first[name], unknown_value[name]);
       $display("XCHECK FAIL %0d unknown samples", unknown);
       $error("control outputs unknown after reset");
     end
