@@ -1,5 +1,5 @@
 # ============================================================================
-# checks.mk : scan shift, reset X check and equivalence of the netlists
+# checks.mk : gate-level runs and equivalence of the netlists
 # ============================================================================
 CHECKS_ROOT  := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 CHECKS_BUILD ?= $(CHECKS_ROOT)/build/gate_checks
@@ -37,10 +37,16 @@ $(CHECKS_BUILD)/top_netlist/%.v: $(CHECKS_TOP_RESULTS)/%.odb
 checks_env = SIMULATOR_EXE=$(SIMULATOR_EXE) SYNTH_EXE=$(SYNTH_EXE) \
              EQUIVALENCE_EXE=$(EQUIVALENCE_EXE) TOOL_THREADS=$(TOOL_THREADS)
 
+# The top's final netlist runs with the slice's final netlist under each of
+# its eight slice instances. Missing files fail in the scripts.
+FINAL_TOP_NETLIST   ?= $(CHECKS_ROOT)/build/sbfd_top/final/sbfd_top.v
+FINAL_SLICE_NETLIST ?= $(CHECKS_ROOT)/build/sbfd_slice/final/sbfd_slice.v
+
 # ============================================================================
 # Targets
 # ============================================================================
-.PHONY: scan-shift-slice scan-shift-top xcheck equivalence-slice equivalence-top
+.PHONY: scan-shift-slice scan-shift-top xcheck xcheck-top workload-gate \
+        equivalence-slice equivalence-top
 
 scan-shift-slice: $(SLICE_CHECK_NETLIST)
 	$(checks_env) $(CHECKS_ROOT)/scripts/scan_shift.sh sbfd_slice \
@@ -54,6 +60,14 @@ scan-shift-top: $(TOP_CHECK_NETLIST) $(SLICE_CHECK_NETLIST)
 xcheck: $(SLICE_CHECK_NETLIST)
 	$(checks_env) $(CHECKS_ROOT)/scripts/reset_xcheck.sh \
 	  $(CHECKS_BUILD)/xcheck $(SLICE_CHECK_NETLIST)
+
+xcheck-top:
+	$(checks_env) $(CHECKS_ROOT)/scripts/reset_xcheck.sh \
+	  $(CHECKS_BUILD)/xcheck_top $(FINAL_SLICE_NETLIST) $(FINAL_TOP_NETLIST)
+
+workload-gate:
+	$(checks_env) $(CHECKS_ROOT)/scripts/four_state_bench.sh "+test=workload +seed=1" \
+	  $(CHECKS_BUILD)/workload_gate $(FINAL_TOP_NETLIST) $(FINAL_SLICE_NETLIST)
 
 equivalence-slice: $(SLICE_CHECK_NETLIST)
 	$(checks_env) $(CHECKS_ROOT)/tools/equivalence.sh sbfd_slice \
