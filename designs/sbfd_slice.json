@@ -65,7 +65,8 @@
       "+test=resets +seed=1",
       "+test=registers +seed=1",
       "+test=oversubscribed +seed=1",
-      "+test=rounds +seed=1"
+      "+test=rounds +seed=1",
+      "+test=interval +seed=1"
     ],
     "instance": "dut.g_slice[0].u_slice"
   },

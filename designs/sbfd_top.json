@@ -86,7 +86,8 @@
       "+test=resets +seed=1",
       "+test=registers +seed=1",
       "+test=oversubscribed +seed=1",
-      "+test=rounds +seed=1"
+      "+test=rounds +seed=1",
+      "+test=interval +seed=1"
     ]
   },
   "spec": "doc/specification.rst",

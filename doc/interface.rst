@@ -163,6 +163,14 @@ Port              Dir   Description
 In functional use ``scan_en`` and ``test_mode`` are 0. Core chains 0 to 3 run
 through the band's core registers and then through slices 0 to 7 in turn.
 
+With ``test_mode`` at 1 and ``scan_en`` at 0 the clocks run as in functional
+use, but every clock gate is enabled, so every register behind a gate loads
+in every cycle. The band's link receivers hold each item in such registers,
+which then all take the last beat of their link. Once ``test_mode`` has been
+1 for three cycles with ``desc_ready`` at 1, every descriptor offered on
+``desc_*`` therefore carries the same beat in both halves. The port's other
+rules hold in functional use only.
+
 2 Slice ports
 =============
 
@@ -324,6 +332,12 @@ the operation *configured* to session s (specification, section 7):
 A read of CONTEXT_DISC or CONTEXT_CONFIG returns the context word from the
 SRAM when the session is configured, and 0 when it is not.
 
+Let R be the cycle in which a write's request is on the slice's pins
+(section 2.1). A write of CONTEXT_CONFIG writes its *configured* operation in
+cycle R + 4, or in R + 5 when R + 4 is the reserved cycle of the session's
+bank (specification, section 6.2). A write of any other register acts in
+cycle R + 2, and the register holds the new value from R + 3.
+
 3.5 Reports
 -----------
 
@@ -381,3 +395,11 @@ Time-of-day reset alone                  ``time_now`` holds its last value and r
 Core reset alone                         headers, descriptors and reports in the core domain are
                                          lost; ``time_now`` restarts from the next sample
 ======================================== ============================================================
+
+A write of INTERVAL meets the round timer when it acts (section 3.4) in the
+cycle in which the timer reaches INTERVAL (specification, section 8.1). The
+write wins. The timer returns to 0 and no round is marked pending in that
+cycle, so the next round is marked when the timer reaches the new value. A
+round that was already pending stays pending. A write that acts one cycle
+later finds the round already marked, and one that acts a cycle earlier
+restarts the timer before it reaches INTERVAL.

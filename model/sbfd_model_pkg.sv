@@ -16,6 +16,15 @@ package sbfd_model_pkg;
   localparam int BAND_REPORTS    = 32;
   localparam int MAX_MULTIPLIER  = 5;
 
+  // Configuration timing, in cycles from the one in which the register port
+  // takes a write. Its request is on the slices' pins from the fourth core
+  // edge after that cycle ends (interface, section 2.1). The configured
+  // operation follows four cycles later, and any other write acts two
+  // cycles ahead of that (interface, section 3.4).
+  localparam int REQUEST_LATENCY  = 1 + 4;
+  localparam int CONFIG_LATENCY   = REQUEST_LATENCY + 4;
+  localparam int REGISTER_ADVANCE = 2;
+
   localparam logic [15:0] SBFD_PORT = 16'd7784;
   localparam logic [31:0] ID_VALUE  = 32'h5BFD_0100;
 
@@ -226,6 +235,7 @@ package sbfd_model_pkg;
     // sweep and rounds
     longint      timer;
     bit          pending;
+    bit          interval_written;
     logic [15:0] seq_next;
     visit_t      probes_in_flight[$];
 
@@ -281,6 +291,7 @@ package sbfd_model_pkg;
       due_count = 0;
       timer = 0;
       pending = 1'b0;
+      interval_written = 1'b0;
       seq_next = 16'd1;
       probes_in_flight.delete();
       for (int b = 0; b < BANKS; b++) begin
@@ -361,8 +372,10 @@ package sbfd_model_pkg;
       return (at >= 0 && at % 8 == 2 * bank) ? at + 1 : at;
     endfunction
 
-    // A write takes effect in cycle write_cycle of this slice. Session
-    // configurations also take their bank from the matcher in that cycle.
+    // A session configuration writes its configured operation in cycle
+    // write_cycle of this slice, or in the next when that is its bank's
+    // reserved cycle, and takes its bank from the matcher then. Every other
+    // write acts REGISTER_ADVANCE cycles earlier (interface, section 3.4).
     function void schedule_write(longint write_cycle, logic [11:0] word, logic [31:0] data);
       write_op_t op;
       int        at;
@@ -370,6 +383,8 @@ package sbfd_model_pkg;
         return;
       if ({word, 2'b00} >= REG_CONTEXT && word[0])
         write_cycle = bank_cycle(write_cycle, (({word, 2'b00} - REG_CONTEXT) / 8) % BANKS);
+      else
+        write_cycle -= REGISTER_ADVANCE;
       if ({word, 2'b00} != REG_CTRL && {word, 2'b00} != REG_DISC_PREFIX &&
           {word, 2'b00} != REG_INTERVAL && {word, 2'b00} < REG_REFLECTOR)
         return;
@@ -427,6 +442,7 @@ package sbfd_model_pkg;
       else if (offset == REG_INTERVAL) begin
         interval = op.data;
         timer = 0;
+        interval_written = 1'b1;
       end
       else if (offset >= REG_REFLECTOR && offset < REG_REFLECTOR + 8 * TABLE_ENTRIES) begin
         s = (offset - REG_REFLECTOR) / 8;
@@ -579,9 +595,6 @@ package sbfd_model_pkg;
       if (visit_done)
         finish_probe(done_visit, n);
 
-      while (writes.size() > 0 && writes[0].cycle <= n)
-        apply_write(writes.pop_front());
-
       // stage 1: classify the header applied in n - 1, queue its reply
       if (stage1_live) begin
         h1 = stage1_header;
@@ -600,6 +613,10 @@ package sbfd_model_pkg;
         end
       end
 
+      // writes of n, which the classifier sees from n + 1
+      while (writes.size() > 0 && writes[0].cycle <= n)
+        apply_write(writes.pop_front());
+
       // rounds
       if (pending && no_due) begin
         for (int i = 0; i < SESSIONS; i++)
@@ -607,7 +624,10 @@ package sbfd_model_pkg;
             set_due(i, 1'b1);
         pending = 1'b0;
       end
-      if (interval != 0) begin
+      // A write of INTERVAL wins over the timer reaching it in the same cycle.
+      if (interval_written)
+        interval_written = 1'b0;
+      else if (interval != 0) begin
         if (timer + 1 >= interval) begin
           timer = 0;
           pending = 1'b1;
@@ -797,7 +817,9 @@ package sbfd_model_pkg;
   // ==========================================================================
   // Reports are written into an 8-entry FIFO and leave over a two-beat link.
   // The delay from a write to the first beat is not fixed, so the bench runs
-  // one of these for each candidate delay.
+  // one of these for each candidate delay. The link is taken to be free. The
+  // band's merge holds links back only where the slices' reports together
+  // reach one a cycle, and a held link can only add to the loss.
   class sbfd_report_path;
 
     int     start_delay;

@@ -72,6 +72,7 @@ module sbfd_tb;
 
   wire          desc_valid;
   logic         desc_ready    = 1'b0;
+  logic         test_mode     = 1'b0;
   wire  [127:0] desc_data;
 
   logic         s_axi_awvalid = 1'b0;
@@ -313,7 +314,7 @@ module sbfd_tb;
     .s_axi_rresp         (s_axi_rresp),
     .tod_time            (tod_time),
     .scan_en             (1'b0),
-    .test_mode           (1'b0),
+    .test_mode           (test_mode),
     .scan_in             (6'b000000),
     .scan_out            (scan_out)
   );
@@ -402,6 +403,7 @@ module sbfd_tb;
   int              report_skipped [8];
   report_t         skipped_reports [$];
   int              reports_read = 0;
+  bit              merge_saturated = 1'b0;
 
   // figures
   longint          latency_min = 64'sd1 << 40;
@@ -411,7 +413,6 @@ module sbfd_tb;
   longint          window_last  = NEVER;
 
   // register port
-  int              cfg_latency = 8;
   logic [31:0]     scratch_value = '0;
   bit              pending_write = 1'b0;
   int              pending_targets = 0;
@@ -881,7 +882,8 @@ module sbfd_tb;
         {s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid} !== 5'b0)
       fail("register port not idle during its reset");
 
-    if (prev_desc_stall && !(core_rise != NEVER && c >= core_fall && c <= core_rise + 8)) begin
+    if (prev_desc_stall && test_mode === 1'b0 &&
+        !(core_rise != NEVER && c >= core_fall && c <= core_rise + 8)) begin
       if (desc_valid !== 1'b1 || desc_data !== prev_desc_data)
         fail("descriptor withdrawn or changed before it was taken");
     end
@@ -889,7 +891,7 @@ module sbfd_tb;
     prev_desc_data = desc_data;
     if (band_in_reset(c) && desc_valid !== 1'b0)
       fail("desc_valid set during a core reset");
-    if (desc_valid === 1'b1 && desc_ready === 1'b1 && !band_in_reset(c))
+    if (desc_valid === 1'b1 && desc_ready === 1'b1 && !band_in_reset(c) && test_mode === 1'b0)
       take_descriptor(c);
   endfunction
 
@@ -934,7 +936,7 @@ module sbfd_tb;
     if (pending_write) begin
       for (int k = 0; k < 8; k++)
         if (pending_targets[k])
-          models[k].schedule_write(t + cfg_latency - cycle0, pending_word, pending_data);
+          models[k].schedule_write(t + CONFIG_LATENCY - cycle0, pending_word, pending_data);
       pending_write = 1'b0;
     end
   endfunction
@@ -943,7 +945,7 @@ module sbfd_tb;
     if (pending_access) begin
       for (int k = 0; k < 8; k++)
         if (pending_targets[k])
-          models[k].schedule_bank_access(t + cfg_latency - cycle0, pending_bank);
+          models[k].schedule_bank_access(t + CONFIG_LATENCY - cycle0, pending_bank);
       pending_access = 1'b0;
     end
   endfunction
@@ -1453,6 +1455,12 @@ module sbfd_tb;
         found = 1'b0;
         for (int d = 0; d < 4 + dynamic_zero; d++)
           found |= value == report_paths[k][d].lost;
+        // The band's merge takes one report a cycle from all eight links.
+        // Where the slices' reports reach that rate it holds some links
+        // back, in an order the specification leaves open, and a held link
+        // can only add to its slice's loss.
+        if (merge_saturated)
+          found = value >= report_paths[k][0].lost;
         if (!found)
           fail($sformatf("slice %0d REPORT_LOSS %0d, model gives %0d to %0d", k, value,
                          report_paths[k][3].lost, report_paths[k][0].lost));
@@ -1920,9 +1928,10 @@ module sbfd_tb;
   // Run: reply check, visit and configuration meeting on one session
   // ==========================================================================
   // A configuration of an already probed session at chosen offsets around a
-  // visit shows the cycle of its configured operation: the probe is missing
-  // when that cycle falls from A - 1 to A + 1.
-  task automatic calibrate();
+  // visit shows the cycle of its configured operation, since the probe goes
+  // missing when that cycle falls from A - 1 to A + 1. The cycle found must
+  // be the stated one.
+  task automatic check_config_latency();
     int     sessions [24];
     int     gaps [24];
     longint visits [24];
@@ -1931,6 +1940,7 @@ module sbfd_tb;
     int     count;
     int     fits;
     int     chosen;
+    bit     stated;
     bit     ok;
     longint t;
     longint first;
@@ -1952,7 +1962,7 @@ module sbfd_tb;
       while (!slot_cycle(t))
         t--;
       if (t - 2 < cyc)
-        fail("calibration fell behind its plan");
+        fail("latency check fell behind its plan");
       write_at(t, slice_addr(0, context_offset(sessions[j], 1'b1)), config_word(5, 1'b1, 16'd0), hands[j]);
       gaps[j] = visits[j] - hands[j];
     end
@@ -1967,6 +1977,7 @@ module sbfd_tb;
 
     fits = 0;
     chosen = -1;
+    stated = 1'b0;
     for (int latency = 1; latency < 60 + dynamic_zero; latency++) begin
       ok = 1'b1;
       for (int j = 0; j < count + dynamic_zero; j++)
@@ -1976,17 +1987,21 @@ module sbfd_tb;
         fits++;
         if (chosen < 0)
           chosen = latency;
+        if (latency == CONFIG_LATENCY)
+          stated = 1'b1;
       end
     end
     for (int j = 0; j < count + dynamic_zero; j++)
-      $display("CALIBRATION write %0d cycles ahead of the visit: probe %s", gaps[j],
+      $display("LATENCY write %0d cycles ahead of the visit: probe %s", gaps[j],
                missing[j] ? "cancelled" : "sent");
     if (fits == 0)
       fail("the probes cancelled by configuration writes do not form a window of three cycles");
-    else begin
-      cfg_latency = chosen;
-      note($sformatf("configured operation written %0d cycles after the write's handshake", chosen));
-    end
+    else if (!stated)
+      fail($sformatf("configured operation written %0d cycles after the write's handshake, %0d stated",
+                     chosen, CONFIG_LATENCY));
+    else
+      note($sformatf("configured operation written %0d cycles after the write's handshake, as stated",
+                     CONFIG_LATENCY));
     desc_mode = 0;
   endtask
 
@@ -2068,21 +2083,24 @@ module sbfd_tb;
         t++;
       if (t + 60 > v0[s] + PASS_CYCLES)
         fail($sformatf("group 2 offset %0d fell after the session's next visit", cases[i].offset));
-      c_op = t + cfg_latency;
+      c_op = t + CONFIG_LATENCY;
       m = c_op - cases[i].offset - 5;
       for (int k2 = 0; k2 < 8 + dynamic_zero; k2++)
         queue_header(k2, m, reply_header(k2, s, last_probe[k2][s].disc, last_probe[k2][s].seq));
       write_at(t, slice_addr(-1, context_offset(s, 1'b1)), config_word(3, 1'b1, 16'h00CC), hand);
     end
 
-    // b, d and e: at the second visits, in time order. The reports are read
-    // only while that leaves the first timed write in time.
+    // b and d at the second visits, e at the third, in time order. The
+    // sessions of c are due again through the second pass, which holds back
+    // the round that would probe the up sessions of e at their second
+    // visits. The reports are read only while that leaves the first timed
+    // write in time.
     wait_cycles(40);
     first_write = NEVER;
     foreach (cases[i])
-      if (cases[i].group == 1 || cases[i].group == 3 || cases[i].group == 4)
-        first_write = (v0[cases[i].session] + PASS_CYCLES - 8 - cfg_latency < first_write) ?
-                      v0[cases[i].session] + PASS_CYCLES - 8 - cfg_latency : first_write;
+      if (cases[i].group == 1 || cases[i].group == 3)
+        first_write = (v0[cases[i].session] + PASS_CYCLES - 8 - CONFIG_LATENCY < first_write) ?
+                      v0[cases[i].session] + PASS_CYCLES - 8 - CONFIG_LATENCY : first_write;
     reg_read(BAND_REPORT_COUNT, count, resp, 0);
     while (count > 0 && first_write - cyc > 200) begin
       reg_read(BAND_REPORT_LO, lo, resp, 0);
@@ -2094,8 +2112,8 @@ module sbfd_tb;
       if (cases[i].group != 1 && cases[i].group != 3 && cases[i].group != 4)
         continue;
       mc = cases[i];
-      a = v0[mc.session] + PASS_CYCLES;
-      mc.at = a + ((mc.group == 4) ? 0 : 1) + mc.offset - cfg_latency;
+      a = v0[mc.session] + ((mc.group == 4) ? 2 * PASS_CYCLES : PASS_CYCLES);
+      mc.at = a + ((mc.group == 4) ? 0 : 1) + mc.offset - CONFIG_LATENCY;
       if (!slot_cycle(mc.at)) begin
         note($sformatf("group %0d offset %0d left to the other reset phase", mc.group, mc.offset));
         continue;
@@ -2122,16 +2140,18 @@ module sbfd_tb;
                  config_word(3, 1'b1, 16'h00BD), hand);
     end
 
-    // a: at the third visits, a reply to the second probe
-    drain_reports();
+    // a: at the third visits, a reply to the second probe. A read of the
+    // reports can take a thousand cycles, so it is made only well ahead.
     foreach (cases[i]) begin
       if (cases[i].group != 0)
         continue;
       s = cases[i].session;
       a = v0[s] + 2 * PASS_CYCLES;
-      if (cyc < a - 300)
+      if (cyc < a - 1500)
         drain_reports();
       wait_until(a - 30);
+      if (cyc > a - 20)
+        fail($sformatf("group 0 offset %0d fell behind its plan", cases[i].offset));
       for (int k2 = 0; k2 < 8 + dynamic_zero; k2++)
         queue_header(k2, a - 4 + cases[i].offset,
                      reply_header(k2, s, last_probe[k2][s].disc, last_probe[k2][s].seq));
@@ -2150,7 +2170,7 @@ module sbfd_tb;
     power_up();
     learn_axi_phase();
     bring_up(0);
-    calibrate();
+    check_config_latency();
     core_reset(16, 1);
     meet_epoch();
     core_reset(17, -1);
@@ -2281,6 +2301,7 @@ module sbfd_tb;
     longint      base;
     longint      last_visit;
     longint      down_visit;
+    int          previous;
     k = 5;
     power_up();
     bring_up();
@@ -2347,6 +2368,34 @@ module sbfd_tb;
     if (value !== 32'd0)
       fail($sformatf("REPORT_COUNT %0d after the only report was read", value));
     drain_reports();
+
+    // four reports from every slice in the same cycles, merged round-robin
+    // With the sweeps stopped no probe, aging or down event moves the
+    // records, and every receiver holds a report while the merge works.
+    set_ctrl(-1, CTRL_REFLECT | CTRL_MATCH);
+    while (!pipes_idle())
+      wait_cycles(16);
+    wait_cycles(100);
+    drain_reports();
+    base = cyc + 20;
+    for (int k2 = 0; k2 < 8 + dynamic_zero; k2++)
+      for (int i = 0; i < 4 + dynamic_zero; i++)
+        duplicate_reply(k2, group[i], base + i);
+    wait_cycles(200);
+    reg_read(BAND_REPORT_COUNT, value, resp, 0);
+    if (value !== 32'd32)
+      fail($sformatf("REPORT_COUNT %0d after four reports from every slice", value));
+    previous = -1;
+    for (int i = 0; i < 32 + dynamic_zero; i++) begin
+      reg_read(BAND_REPORT_LO, value, resp, 0);
+      reg_read(BAND_REPORT_HI, drops, resp, 0);
+      match_report(value, drops);
+      if (previous >= 0 && value[29:27] != 3'(previous + 1))
+        fail($sformatf("report %0d of the merge from slice %0d follows one from slice %0d",
+                       i, value[29:27], previous));
+      previous = value[29:27];
+    end
+    set_ctrl(-1, CTRL_REFLECT | CTRL_MATCH | CTRL_SWEEP);
 
     // A down event that finds the report FIFO full, in every slice: a
     // session answered once goes down at its third visit, in the middle of
@@ -2772,6 +2821,8 @@ module sbfd_tb;
     int     never;
     longint taken;
     bit     silent;
+    int     offered;
+    int     mixed;
     power_up();
     bring_up(PASS_CYCLES);
     for (int k = 0; k < 8 + dynamic_zero; k++)
@@ -2786,6 +2837,7 @@ module sbfd_tb;
     peer_delay_min = 24;
     peer_delay_max = 200;
     stamp_every_reply = 1'b0;
+    merge_saturated = 1'b1;
     fill_mode = 2;
     set_ctrl(-1, CTRL_REFLECT | CTRL_MATCH | CTRL_SWEEP, 1'b0);
 
@@ -2824,6 +2876,33 @@ module sbfd_tb;
     if (!silent)
       fail("probes still issued twelve passes after INTERVAL was set to 0");
     settle_and_check(1'b0);
+
+    // test mode with the port open
+    // Test mode enables every clock gate, so every entry of a link receiver
+    // loads the link's last beat in every cycle and each descriptor leaves
+    // with that beat in both halves (interface, section 1.6). Nothing is
+    // compared with the model from here on.
+    write_ok(slice_addr(-1, REG_INTERVAL), 32'd64);
+    set_ctrl(-1, CTRL_REFLECT | CTRL_MATCH | CTRL_SWEEP, 1'b0);
+    wait_cycles(200);
+    test_mode = 1'b1;
+    wait_cycles(4);
+    offered = 0;
+    mixed = 0;
+    for (int i = 0; i < 200 + dynamic_zero; i++) begin
+      if (desc_valid === 1'b1) begin
+        offered++;
+        if (desc_data[127:64] !== desc_data[63:0]) begin
+          mixed++;
+          fail($sformatf("descriptor %h in test mode does not carry one beat in both halves", desc_data));
+        end
+      end
+      wait_cycles(1);
+    end
+    if (offered < 100)
+      fail($sformatf("only %0d descriptors offered in test mode", offered));
+    note($sformatf("test mode: %0d descriptors offered, %0d of them not one beat in both halves",
+                   offered, mixed));
   endtask
 
   // ==========================================================================
@@ -2909,6 +2988,75 @@ module sbfd_tb;
   endtask
 
   // ==========================================================================
+  // Run: INTERVAL written around the round timer's expiry
+  // ==========================================================================
+  // Each case writes INTERVAL twice. The first write restarts the timer, so
+  // the timer reaches INTERVAL a whole number of periods after it, and the
+  // second write stops the rounds an offset from there. Handshakes fall in
+  // every second cycle, so an odd offset is taken one period after the first
+  // write and an even offset two periods after it.
+  localparam int TIMER_PERIOD = 1001;
+
+  task automatic test_interval();
+    int     sessions [8];
+    int     probes_before [8][8];
+    int     periods;
+    int     rounds;
+    longint planned;
+    longint t;
+    longint first;
+    longint second;
+    power_up();
+    learn_axi_phase();
+    bring_up(0);
+
+    // unanswered sessions stay down, so no report needs draining
+    for (int j = 0; j < 8 + dynamic_zero; j++) begin
+      sessions[j] = (j == 0) ? 36 : 53 * j - 16;
+      configure(-1, sessions[j], session_disc(0, sessions[j]), config_word(5, 1'b1, 16'(j)), 1'b0);
+    end
+    fill_mode = 2;
+    set_ctrl(-1, CTRL_REFLECT | CTRL_MATCH | CTRL_SWEEP);
+    run_for(PASS_CYCLES + 100);
+
+    for (int offset = -2; offset <= 2 + dynamic_zero; offset++) begin
+      periods = (offset % 2 == 0) ? 2 : 1;
+      planned = periods * TIMER_PERIOD + offset;
+      rounds = 0;
+      for (int j = 1; j <= periods + dynamic_zero; j++)
+        if (j * TIMER_PERIOD < planned)
+          rounds++;
+      for (int k = 0; k < 8 + dynamic_zero; k++)
+        for (int j = 0; j < 8 + dynamic_zero; j++)
+          probes_before[k][j] = probe_count[k][sessions[j]];
+
+      // The first round starts in cycle X, one after the expiry, and probes
+      // from the visit in X + 2 or X + 3 on. Sessions 36 and 37 are visited
+      // on either side of that edge, so the probes show the exact cycle in
+      // which the write acts.
+      t = cyc + 40;
+      while (!slot_cycle(t) ||
+             next_visit(37, t + CONFIG_LATENCY - REGISTER_ADVANCE + TIMER_PERIOD + 3) >
+             t + CONFIG_LATENCY - REGISTER_ADVANCE + TIMER_PERIOD + 4)
+        t++;
+      write_at(t, slice_addr(-1, REG_INTERVAL), TIMER_PERIOD, first);
+      write_at(first + planned, slice_addr(-1, REG_INTERVAL), 32'd0, second);
+      if (second - first != planned)
+        fail($sformatf("INTERVAL writes %0d cycles apart where %0d was planned",
+                       second - first, planned));
+      run_for(PASS_CYCLES + 100);
+
+      for (int k = 0; k < 8 + dynamic_zero; k++)
+        for (int j = 0; j < 8 + dynamic_zero; j++)
+          if (probe_count[k][sessions[j]] - probes_before[k][j] != rounds)
+            fail($sformatf("offset %0d: slice %0d session %0d probed %0d times, expected %0d rounds",
+                           offset, k, sessions[j], probe_count[k][sessions[j]] - probes_before[k][j], rounds));
+      note($sformatf("INTERVAL 0 written at offset %0d from the timer's expiry: %0d rounds", offset, rounds));
+    end
+    settle_and_check();
+  endtask
+
+  // ==========================================================================
   // Main
   // ==========================================================================
   initial begin
@@ -2955,6 +3103,7 @@ module sbfd_tb;
       "registers":      begin max_cycles = 40000;  test_registers();      end
       "oversubscribed": begin max_cycles = 120000; test_oversubscribed(); end
       "rounds":         begin max_cycles = 60000;  test_rounds();         end
+      "interval":       begin max_cycles = 30000;  test_interval();       end
       default:          fail($sformatf("no run named %s", test_name));
     endcase
     finish_run();
