@@ -47,6 +47,7 @@
       "rtl/sbfd_register_bridge.sv",
       "rtl/sbfd_tod_cross.sv",
       "rtl/sbfd_band.sv",
+      "rtl/sbfd_link_stage.sv",
       "rtl/sbfd_top.sv",
       "tb/models/fakeram_256x64.sv",
       "model/sbfd_model_pkg.sv",
@@ -65,7 +66,8 @@
       "+test=resets +seed=1",
       "+test=registers +seed=1",
       "+test=oversubscribed +seed=1",
-      "+test=rounds +seed=1"
+      "+test=rounds +seed=1",
+      "+test=interval +seed=1"
     ],
     "instance": "dut.g_slice[0].u_slice"
   },

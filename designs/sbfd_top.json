@@ -88,7 +88,8 @@
       "+test=registers +seed=1",
       "+test=oversubscribed +seed=1",
       "+test=rounds +seed=1",
-      "+test=stage +seed=1"
+      "+test=stage +seed=1",
+      "+test=interval +seed=1"
     ]
   },
   "spec": "doc/specification.rst",
