@@ -37,13 +37,17 @@ proc cb_chain_end {net pattern} {
   return $net
 }
 
-# A buffer goes between a net's driver and all its loads, beside the
-# driver, and its output becomes the net that the next change takes.
+# A buffer goes between a net's driver and all its loads but the link
+# stage's tap on a slice leaf, beside the driver, and its
+# output becomes the net that the next change takes.
 proc cb_trim {net name cell} {
   set block  [ord::get_db_block]
   set micron [$block getDefUnits]
   set driver [$net getFirstOutput]
-  set loads  [lsearch -all -inline -not [$net getITerms] $driver]
+  set loads  {}
+  foreach iterm [lsearch -all -inline -not [$net getITerms] $driver] {
+    if {![string match clk_stage_tap* [[$iterm getInst] getName]]} { lappend loads $iterm }
+  }
   lassign [[$driver getInst] getLocation] x y
   set buffer [insert_buffer -buffer_cell $cell \
     -load_pins [lmap pin $loads { sta::db_to_sta_pin $pin }] \
@@ -85,16 +89,28 @@ proc cb_balance {settle tag} {
       lappend slice_pins [$inst findITerm core_clk]
     }
   }
-  set core_pins [all_registers -rise_clock core_clk -clock_pins]
-  set axi_pins  [all_registers -rise_clock axi_clk -clock_pins]
+  set core_pins  {}
+  set stage_pins {}
+  foreach pin [all_registers -rise_clock core_clk -clock_pins] {
+    if {[string match u_stage.* [get_full_name $pin]]} {
+      lappend stage_pins $pin
+    } else {
+      lappend core_pins $pin
+    }
+  }
+  set axi_pins [all_registers -rise_clock axi_clk -clock_pins]
 
-  set band_root ""
+  set band_root  ""
+  set stage_root ""
   foreach inst [$block getInsts] {
     if {[string match clk_band_tap* [$inst getName]]} {
       set band_root [cb_chain_end [[$inst findITerm Y] getNet] clk_band_*]
     }
+    if {[string match clk_stage_tap* [$inst getName]]} {
+      set stage_root [cb_chain_end [[$inst findITerm Y] getNet] clk_stage_*]
+    }
   }
-  if {$band_root eq ""} { error "no band clock tap to balance" }
+  if {$band_root eq "" || $stage_root eq ""} { error "no band or link stage clock tap to balance" }
   set axi_buffer [[lindex [[[$block findBTerm axi_clk] getNet] getITerms] 0] getInst]
   set axi_root [cb_chain_end [[$axi_buffer findITerm Y] getNet] clk_axi_*]
 
@@ -117,6 +133,31 @@ proc cb_balance {settle tag} {
       foreach pin $slice_pins {
         cb_trim [$pin getNet] clk_leaf_even${tag}_$step $::env(TOP_TRUNK_BUFFER)
       }
+    }
+    $settle
+  }
+
+  # Link stage against slices: a trunk buffer behind its root while it is
+  # early; while it is late, the last trim behind its tap goes.
+  for {set step 0} {$step < 8} {incr step} {
+    set slices [cb_mean [lmap pin $slice_pins { sta::db_to_sta_pin $pin }]]
+    set target [expr {$slices + $::env(TOP_SLICE_INSERTION)}]
+    set stage  [cb_mean $stage_pins]
+    puts [format "Clock balance: link stage registers %.1f ps against %.1f ps" $stage $target]
+    set gap [expr {$target - $stage}]
+    if {abs($gap) < 10.0} break
+    global_route -start_incremental
+    if {$gap > 0} {
+      set stage_root [cb_trim $stage_root clk_stage_even${tag}_$step $::env(TOP_TRUNK_BUFFER)]
+    } else {
+      set input [cb_drop $stage_root clk_stage_*trim*]
+      if {$input eq ""} { set input [cb_drop $stage_root clk_stage_even*] }
+      if {$input eq ""} {
+        global_route -end_incremental
+        puts "Clock balance: the link stage has no trim left to take out"
+        break
+      }
+      set stage_root $input
     }
     $settle
   }

@@ -75,7 +75,7 @@ export PLACE_DENSITY         = 0.66
 export TNS_END_PERCENT       = 100
 export TOP_PORT_BUFFER       = BUFx2_ASAP7_75t_L
 export TOP_HEADER_BUFFER     = BUFx6f_ASAP7_75t_L
-export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/global_place_finish.tcl
 export PRE_DETAIL_PLACE_TCL  = $(TOP_FLOW)/port_buffers.tcl
 
 # ============================================================================
@@ -130,6 +130,7 @@ export DETAILED_ROUTE_ARGS = -droute_end_iter 64 -verbose 1 -drc_report_iter_ste
 export TOP_ECO_ROUTE_SECONDS    = 600
 export TOP_ECO_HOLD_MARGIN      = $(HOLD_SLACK_MARGIN)
 export TOP_ECO_ROUNDS           = 4
+export TOP_ECO_TRUNK_SLEW       = 300
 
 # The final report prints no timing of its own (SKIP_REPORT_METRICS).
 export POST_FINAL_REPORT_TCL    = $(TOP_FLOW)/final_figures.tcl

@@ -17,15 +17,19 @@ proc mean_latency {pins} {
   expr {$sum / max(1, [llength $pins])}
 }
 
-# A trim buffer goes between a tree's root net and all its loads, and its
-# output becomes the new root net. It stands beside the root's driver, or
+# A trim buffer goes between a tree's root net and all its loads but the
+# link stage's tap on a slice leaf, and its output
+# becomes the new root net. It stands beside the root's driver, or
 # a given distance across the die from it, where the wire adds delay.
 proc trim_buffer {net name cell reach} {
   set block  [ord::get_db_block]
   set micron [$block getDefUnits]
   set die_w  [expr {[[$block getDieArea] xMax] / double($micron)}]
   set driver [$net getFirstOutput]
-  set loads  [lsearch -all -inline -not [$net getITerms] $driver]
+  set loads  {}
+  foreach iterm [lsearch -all -inline -not [$net getITerms] $driver] {
+    if {![string match clk_stage_tap* [[$iterm getInst] getName]]} { lappend loads $iterm }
+  }
   lassign [[$driver getInst] getLocation] x y
   set x [expr {$x / double($micron)}]
   set x [expr {$x + $reach < $die_w - 8.0 ? $x + $reach : $x - $reach}]
@@ -57,9 +61,18 @@ foreach inst [$block getInsts] {
     lappend leaf_nets [[$inst findITerm core_clk] getNet]
   }
 }
-set core_pins [all_registers -rise_clock core_clk -clock_pins]
-set axi_pins  [all_registers -rise_clock axi_clk -clock_pins]
-set band_root [[[$block findInst $::top_band_tap] findITerm Y] getNet]
+set core_pins  {}
+set stage_pins {}
+foreach pin [all_registers -rise_clock core_clk -clock_pins] {
+  if {[string match u_stage.* [get_full_name $pin]]} {
+    lappend stage_pins $pin
+  } else {
+    lappend core_pins $pin
+  }
+}
+set axi_pins   [all_registers -rise_clock axi_clk -clock_pins]
+set band_root  [[[$block findInst $::top_band_tap] findITerm Y] getNet]
+set stage_root [[[$block findInst $::top_stage_tap] findITerm Y] getNet]
 
 set step 0
 while {$step < 24} {
@@ -71,6 +84,17 @@ while {$step < 24} {
   } else {
     set leaf_nets [lmap net $leaf_nets { trim_buffer $net clk_leaf_trim$step $::env(TOP_TRUNK_BUFFER) 0.0 }]
   }
+  incr step
+}
+
+# The link stage hangs on a slice leaf behind a tree of its own, so it
+# only ever needs trims behind its tap to come up to the same target.
+set step 0
+while {$step < 24} {
+  set target [expr {[mean_latency $slice_pins] + $::env(TOP_SLICE_INSERTION)}]
+  set gap [expr {$target - [mean_latency $stage_pins]}]
+  if {$gap < 10.0} break
+  set stage_root [trim_buffer $stage_root clk_stage_trim$step $::env(TOP_TRUNK_BUFFER) 0.0]
   incr step
 }
 
@@ -106,8 +130,9 @@ puts [format "Clock budget: slice clock pins %.1f ps (spread %.1f ps), slice ins
   [expr {[tcl::mathfunc::max {*}[lmap pin $slice_pins { get_property $pin arrival_max_rise }]] - \
          [tcl::mathfunc::min {*}[lmap pin $slice_pins { get_property $pin arrival_max_rise }]]}] \
   $::env(TOP_SLICE_INSERTION)]
-puts [format "Clock budget: band core registers %.1f ps, AXI registers %.1f ps, target %.1f ps" \
-  [mean_latency $core_pins] [mean_latency $axi_pins] [expr {$slice_latency + $::env(TOP_SLICE_INSERTION)}]]
+puts [format "Clock budget: band core registers %.1f ps, link stage %.1f ps, AXI registers %.1f ps, target %.1f ps" \
+  [mean_latency $core_pins] [mean_latency $stage_pins] [mean_latency $axi_pins] \
+  [expr {$slice_latency + $::env(TOP_SLICE_INSERTION)}]]
 report_clock_skew
 
 # ============================================================================
@@ -128,7 +153,8 @@ proc only_load {net driver} {
 }
 
 proc unfixed {inst pattern} {
-  expr {[string match $pattern [[$inst getMaster] getName]] && ![$inst isDoNotTouch]}
+  expr {[string match $pattern [[$inst getMaster] getName]] && ![$inst isDoNotTouch]
+        && ![string match u_stage.* [$inst getName]]}
 }
 
 proc chain_repeaters {net seen buffers pairs} {
@@ -180,6 +206,15 @@ foreach inst [$block getInsts] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [string match hdr_* $pin] || $pin eq "core_clk"} continue
     if {[$net getSigType] in {POWER GROUND}} continue
+    chain_repeaters $net visited stripped_buffers stripped_pairs
+  }
+}
+foreach inst [$block getInsts] {
+  if {![string match u_stage.* [$inst getName]]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [[$iterm getMTerm] getName] in {CLK SE SI}} continue
+    if {[$net getSigType] in {POWER GROUND CLOCK}} continue
     chain_repeaters $net visited stripped_buffers stripped_pairs
   }
 }
@@ -252,6 +287,20 @@ if {[llength $stripped_buffers]} {
 # the routed design (run t17); every channel from the slice up to channel
 # 2 read -131 ps on the global routes (run t20), against -33 ps with every
 # second channel (run t19).
+#
+# With the link stage in the channel of slice 4, slices 0 to 3 keep that
+# plan toward the band, and slices 4 to 7 end at the stage: slice 7's
+# links have buffers in channels 7 and 5, slice 6's in channel 6, slice
+# 5's in channel 5, and slice 4's pins reach the stage directly. The
+# stage's shared buses have one buffer in channel 6 for slices 6 and 7.
+# Between the stage and the band, alternate links take channels 2 and 0
+# or 3 and 1, so that channels 0 and 1 each carry the links of four
+# slices, as they did without the stage.
+#
+# An empty M7 track beside every trunk net, to take coupling off the
+# 204 um runs, raised global routing's overflow from 1,294 to 5,686 and
+# left 73,000 violations in detailed routing at its fifth pass (run t24),
+# so the trunks keep the default rule.
 set micron [$block getDefUnits]
 set channel_y {}
 set slice_of  {}
@@ -277,6 +326,20 @@ proc link_repeater {loads x y} {
   $inst findITerm A
 }
 
+# A link ends at the band, above channel 0, or at the link stage in the
+# channel of the middle slice. Buffers stand in every second channel
+# counted from the slice, down to the channel next to the end.
+set ::top_stage_channel [expr {$::env(TOP_SLICE_COUNT) / 2}]
+set stage_channel $::top_stage_channel
+
+proc link_end {iterms} {
+  set end -1
+  foreach iterm $iterms {
+    if {[string match u_stage.* [[$iterm getInst] getName]]} { set end $::top_stage_channel }
+  }
+  return $end
+}
+
 set ::top_link_repeaters {}
 set planned {}
 foreach inst [$block getInsts] {
@@ -298,14 +361,17 @@ foreach inst [$block getInsts] {
         lappend others $load
       }
     }
-    set x [pin_x $iterm]
+    set x   [pin_x $iterm]
+    set end [link_end $others]
+    $net setDoNotTouch 0
 
     if {[dict size $slice_pins] > 1} {
       # Shared bus: the buffer in channel j feeds slices j and j + 1 and
       # the buffer two channels down. A buffer that placement's repairs
       # left under constraints may split a bus, so each part gets its own.
+      set indices [lsort -integer [dict keys $slice_pins]]
       set below ""
-      for {set j [expr {$last_slice - 1}]} {$j >= 0} {incr j -2} {
+      for {set j [expr {[lindex $indices end] - 1}]} {$j >= [lindex $indices 0]} {incr j -2} {
         set loads {}
         foreach k [list $j [expr {$j + 1}]] {
           if {[dict exists $slice_pins $k]} { lappend loads [dict get $slice_pins $k] }
@@ -315,34 +381,86 @@ foreach inst [$block getInsts] {
         set below [link_repeater $loads $x [dict get $channel_y $j]]
       }
     } elseif {[$iterm isOutputSignal]} {
-      # Slice to band: buffers from the band side first, each taking the
-      # one before it as its load.
+      # Slice to band or stage: buffers from the end first, each taking
+      # the one before it as its load.
       if {![llength $others]} continue
       set k [dict get $slice_of [$inst getName]]
       set loads $others
-      for {set j [expr {$k % 2}]} {$j <= $k} {incr j 2} {
+      for {set j [expr {$end + 1 + ($k - $end + 1) % 2}]} {$j <= $k} {incr j 2} {
         set loads [list [link_repeater $loads $x [dict get $channel_y $j]]]
       }
     } else {
-      # Band to slice: buffers from the slice pin up.
+      # Band or stage to slice: buffers from the slice pin up.
       set k [dict get $slice_of [$inst getName]]
       set loads [list $iterm]
-      for {set j $k} {$j >= 0} {incr j -2} {
+      for {set j $k} {$j > $end} {incr j -2} {
         set loads [list [link_repeater $loads $x [dict get $channel_y $j]]]
       }
     }
   }
 }
-set_dont_touch [get_cells $::top_link_repeaters]
+
+# Between the stage and the band, each link gets buffers straight above
+# its stage end, in channels 2 and 0 or 3 and 1 by turns, so that the
+# two channels below the band carry equal shares, as they do for the
+# links of the northern slices. A link's stage end may be a flop or the
+# inverter that synthesis put after a flop's QN.
+proc stage_side {iterm} {
+  regexp {^u_stage\.} [[$iterm getInst] getName]
+}
+proc band_side {iterm} {
+  set inst [$iterm getInst]
+  expr {![regexp {^(u_stage\.|link_repeater)} [$inst getName]]
+        && [[$inst getMaster] getName] ne "sbfd_slice" && [[$iterm getMTerm] getName] ni {SI CLK}}
+}
+
+set stage_links 0
+set stage_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND CLOCK} || [llength [$net getBTerms]]} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} continue
+  set stage {}
+  set band  {}
+  foreach iterm [$net getITerms] {
+    if {$iterm eq $driver} continue
+    if {[stage_side $iterm] && [[$iterm getMTerm] getName] ni {SI CLK}} { lappend stage $iterm }
+    if {[band_side $iterm]} { lappend band $iterm }
+  }
+  if {[stage_side $driver] && [llength $band]} {
+    dict set stage_nets [$net getName] [list out $driver $band]
+  } elseif {[band_side $driver] && [llength $stage]} {
+    dict set stage_nets [$net getName] [list in [lindex $stage 0] $stage]
+  }
+}
+foreach name [lsort [dict keys $stage_nets]] {
+  lassign [dict get $stage_nets $name] direction end loads
+  [$block findNet $name] setDoNotTouch 0
+  set x [pin_x $end]
+  set first [expr {$stage_links % 2 ? $stage_channel - 1 : $stage_channel - 2}]
+  if {$direction eq "in"} {
+    for {set j $first} {$j >= 0} {incr j -2} {
+      set loads [list [link_repeater $loads $x [dict get $channel_y $j]]]
+    }
+  } else {
+    for {set j [expr {$first % 2}]} {$j <= $first} {incr j 2} {
+      set loads [list [link_repeater $loads $x [dict get $channel_y $j]]]
+    }
+  }
+  incr stage_links
+}
+puts "Band to stage repeaters: $stage_links links between the band and the link stage"
 puts "Band to slice repeaters: [llength $::top_link_repeaters] trunk buffers on [dict size $planned] slice pins"
 
-# A trunk net joins only trunk buffers and slice pins. Those are kept
-# from repair; the nets into and out of the band's logic are not.
+# A trunk net joins only trunk buffers, slice pins and the link stage's
+# data pins. Those are kept from repair; the nets into and out of the
+# band's logic are not.
 proc trunk_net {net} {
   if {$net eq "NULL" || [llength [$net getBTerms]]} { return 0 }
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
     if {[[$inst getMaster] getName] eq "sbfd_slice"} continue
+    if {[string match u_stage.* [$inst getName]] && [[$iterm getMTerm] getName] in {D QN}} continue
     if {![string match link_repeater* [$inst getName]]} { return 0 }
   }
   return 1

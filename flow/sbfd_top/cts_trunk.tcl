@@ -52,8 +52,13 @@ proc channel_y {index} {
 # ============================================================================
 set core_net [[$block findBTerm core_clk] getNet]
 set band_loads {}
+set stage_loads {}
 foreach iterm [$core_net getITerms] {
-  if {[[[$iterm getInst] getMaster] getName] ne "sbfd_slice"} {
+  set inst [$iterm getInst]
+  if {[[$inst getMaster] getName] eq "sbfd_slice"} continue
+  if {[string match u_stage.* [$inst getName]]} {
+    lappend stage_loads $iterm
+  } else {
     lappend band_loads $iterm
   }
 }
@@ -126,6 +131,18 @@ for {set x [expr {$node_x - $pitch}]} {$x > 0} {set x [expr {$x - $pitch}]} {
 }
 set input [trunk_buffer [list $input] [expr {$::env(TOP_STRIP_WIDTH) / 2}] $root_y clk_entry]
 
+# The link stage hangs on the leaf of the slice below it, in the same
+# channel, so that it starts at the slices' clock pin latency and its own
+# tree and trim make up the slices' insertion delay, as the band's do.
+if {![llength $stage_loads]} { error "no clock pins of the link stage (u_stage)" }
+set stage_slice [expr {$count / 2}]
+set stage_leaf  [[lindex [dict get $clock_pins $stage_slice] 0] getNet]
+set stage_tap [[trunk_buffer $stage_loads [lindex [dict get $clock_pins $stage_slice] 1] \
+  [channel_y $stage_slice] clk_stage_tap] getInst]
+[$stage_tap findITerm A] disconnect
+[$stage_tap findITerm A] connect $stage_leaf
+set ::top_stage_tap [$stage_tap getName]
+
 set_dont_touch [get_cells $trunk_cells]
 set ::top_trunk_cells $trunk_cells
 set ::top_trunk_pitch $pitch
@@ -150,6 +167,11 @@ set tree_args [list -sink_clustering_enable -repair_clock_nets -buf_list $::env(
 if {[llength $gated_nets]} {
   clock_tree_synthesis {*}$tree_args -clk_nets $gated_nets
 }
+
+# The link stage's tree is built on its own as well. Built together with
+# the band's, none of the tree builder's buffers joined the band's group
+# (run t26), whose fence then kept them below the band.
+clock_tree_synthesis {*}$tree_args -clk_nets [[[$stage_tap findITerm Y] getNet] getName]
 
 set root_nets [list [[$tap findITerm Y] getNet]]
 foreach port {axi_clk tod_clk} {

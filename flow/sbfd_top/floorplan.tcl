@@ -17,13 +17,14 @@ set slice_h [expr {[$slice getHeight] / double($micron)}]
 # ============================================================================
 # Band area
 # ============================================================================
-# Every standard cell of the netlist belongs to the band, since the top
-# holds nothing else until port buffers and repeaters are added. Plain
-# flops are counted as the scan flops that replace them.
+# Every standard cell of the netlist but the link stage's belongs to the
+# band, since the top holds nothing else until port buffers and repeaters
+# are added. The stage stands in a channel. Plain flops are counted as the
+# scan flops that replace them.
 set band_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[$master isBlock]} continue
+  if {[$master isBlock] || [string match u_stage.* [$inst getName]]} continue
   if {[regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} [$master getName] -> drive vt]} {
     set master [$db findMaster SDFHx${drive}_ASAP7_75t_$vt]
   }

@@ -2,8 +2,9 @@
 # port_buffers.tcl : one buffer at each switching port
 # ============================================================================
 # Header buffers stand in the edge strips in line with their pins, the
-# others just inside the band. Detailed placement then legalizes them
-# inside their groups, and dont_touch keeps every later step off them.
+# others just inside the band. Detailed placement then legalizes them,
+# the header buffers inside the strips' group, and dont_touch keeps every
+# later step off them.
 
 set block  [ord::get_db_block]
 set micron [$block getDefUnits]
@@ -13,7 +14,6 @@ set die_h  [expr {[$die yMax] / double($micron)}]
 set strip  $::env(TOP_STRIP_WIDTH)
 
 set strips [$block findGroup strips]
-set band   [$block findGroup band]
 
 set buffers {}
 foreach bterm [$block getBTerms] {
@@ -45,8 +45,6 @@ foreach bterm [$block getBTerms] {
   set inst [$block findInst [get_full_name $buffer]]
   if {[string match p*_hdr_* $name]} {
     $strips addInst $inst
-  } else {
-    $band addInst $inst
   }
   lappend buffers [$inst getName]
 }

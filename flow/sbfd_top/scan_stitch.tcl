@@ -67,14 +67,18 @@ proc serpentine {flops height descending} {
   return $order
 }
 
-# A synchronizer's first stage may go metastable, so no segment ends on
-# it: the flop before it takes the last place instead.
-proc settle_end {order} {
-  set last [lindex $order end]
-  if {[regexp {(\.meta|sync_first)\$} [[lindex $last 0] getName]] && [llength $order] > 1} {
-    set order [lreplace $order end-1 end [lindex $order end] [lindex $order end-1]]
+# After a reset with idle inputs the scan outputs must be known, so each
+# segment ends on a flop that its domain's reset clears: of those that
+# the pattern names, the one latest in the order moves to the end. No
+# segment then ends on a synchronizer's first stage, which may go
+# metastable.
+proc known_end {order pattern} {
+  for {set index [expr {[llength $order] - 1}]} {$index >= 0} {incr index -1} {
+    if {[regexp $pattern [[lindex [lindex $order $index] 0] getName]]} {
+      return [concat [lreplace $order $index $index] [list [lindex $order $index]]]
+    }
   }
-  return $order
+  error "no flop named by $pattern to end a scan segment on"
 }
 
 proc stitch {order source} {
@@ -138,9 +142,38 @@ if {$slice_last eq ""} { error "no slice $last_index to join the core chains to"
 
 set core  [lsort -integer -index 1 [dict get $domains core_clk]]
 set share [expr {int(ceil([llength $core] / 4.0))}]
+set known {valid[^.]*\$}
+set strips {}
 for {set chain 0} {$chain < 4} {incr chain} {
-  set strip [lrange $core [expr {$chain * $share}] [expr {($chain + 1) * $share - 1}]]
-  set order [settle_end [serpentine $strip $height 0]]
+  lappend strips [lrange $core [expr {$chain * $share}] [expr {($chain + 1) * $share - 1}]]
+}
+
+# A strip without a cleared flop takes the nearest one of a strip that
+# has two or more.
+proc cleared {strip pattern} {
+  lsearch -all -inline -regexp [lmap flop $strip { [lindex $flop 0] getName }] $pattern
+}
+for {set chain 0} {$chain < 4} {incr chain} {
+  if {[llength [cleared [lindex $strips $chain] $known]]} continue
+  set middle [expr {([lindex [lindex $strips $chain] 0 1] + [lindex [lindex $strips $chain] end 1]) / 2.0}]
+  set best ""
+  for {set other 0} {$other < 4} {incr other} {
+    if {[llength [cleared [lindex $strips $other] $known]] < 2} continue
+    foreach flop [lindex $strips $other] {
+      if {![regexp $known [[lindex $flop 0] getName]]} continue
+      set distance [expr {abs([lindex $flop 1] - $middle)}]
+      if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $other $flop] }
+    }
+  }
+  if {$best eq ""} { error "no cleared flop to end core scan segment $chain on" }
+  lassign $best distance other flop
+  lset strips $other [lsearch -all -inline -not -exact [lindex $strips $other] $flop]
+  lset strips $chain [concat [lindex $strips $chain] [list $flop]]
+}
+
+for {set chain 0} {$chain < 4} {incr chain} {
+  set strip [lindex $strips $chain]
+  set order [known_end [serpentine $strip $height 0] $known]
 
   set slice_out [$slice_last findITerm "scan_out\[$chain\]"]
   set source [$slice_out getNet]
@@ -156,12 +189,12 @@ for {set chain 0} {$chain < 4} {incr chain} {
 # ============================================================================
 # Each runs south through the west half of its flops and back north
 # through the east half, so it starts and ends near its north pins.
-foreach chain {4 5} clock {axi_clk tod_clk} {
+foreach chain {4 5} clock {axi_clk tod_clk} known {{\.[br]valid\$} {\.toggle\$}} {
   set flops [lsort -integer -index 1 [dict get $domains $clock]]
   set half  [expr {[llength $flops] / 2}]
-  set order [settle_end [concat \
+  set order [known_end [concat \
     [serpentine [lrange $flops 0 [expr {$half - 1}]] $height 1] \
-    [serpentine [lrange $flops $half end] $height 0]]]
+    [serpentine [lrange $flops $half end] $height 0]] $known]
 
   set last [stitch $order [port_net $block "scan_in\[$chain\]"]]
   drive_port $block "scan_out\[$chain\]" $last
