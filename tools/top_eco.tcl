@@ -91,6 +91,92 @@ report_clock_skew
 eco_report balanced
 
 # ============================================================================
+# Trunk splits
+# ============================================================================
+# The trunk nets between link buffers are kept from repair. A run into or
+# out of a link buffer whose far end reads over TOP_ECO_TRUNK_SLEW on
+# sign-off's parasitics gets a trunk buffer in the channel nearest its
+# middle, straight above its load, and both halves stay kept from repair.
+proc eco_channels {} {
+  set block  [ord::get_db_block]
+  set micron [$block getDefUnits]
+  set heights {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "sbfd_slice"} {
+      lappend heights [expr {[[$inst getBBox] yMax] / double($micron) + $::env(TOP_CHANNEL_HEIGHT) / 2.0}]
+    }
+  }
+  lsort -real $heights
+}
+
+proc eco_pin_xy {iterm} {
+  set micron [[ord::get_db_block] getDefUnits]
+  set box [$iterm getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2.0 / $micron}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $micron}]
+}
+
+proc eco_split_trunks {} {
+  set block    [ord::get_db_block]
+  set channels [eco_channels]
+  set splits   {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND CLOCK}} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set trunk 0
+    foreach iterm [$net getITerms] {
+      if {[regexp {^(link_repeater|trunk_split)} [[$iterm getInst] getName]]} { set trunk 1 }
+    }
+    if {!$trunk} continue
+    lassign [eco_pin_xy $driver] -> driver_y
+    foreach iterm [$net getITerms] {
+      if {$iterm eq $driver || ![$iterm isInputSignal]} continue
+      set pin [sta::db_to_sta_pin $iterm]
+      set slew [get_property $pin slew_max]
+      if {$slew <= $::env(TOP_ECO_TRUNK_SLEW)} continue
+      lassign [eco_pin_xy $iterm] x load_y
+      set middle [expr {($driver_y + $load_y) / 2.0}]
+      set best ""
+      foreach y $channels {
+        if {abs($y - $driver_y) < 20.0 || abs($y - $load_y) < 20.0} continue
+        if {$y < min($driver_y, $load_y) || $y > max($driver_y, $load_y)} continue
+        if {$best eq "" || abs($y - $middle) < abs($best - $middle)} { set best $y }
+      }
+      if {$best eq ""} {
+        puts [format "ECO trunk split: %s reads %.1f ps with no channel between its ends" [get_full_name $pin] $slew]
+        continue
+      }
+      lappend splits [list $net $pin $x $best $slew]
+    }
+  }
+  if {![llength $splits]} { return 0 }
+
+  global_route -start_incremental
+  set added {}
+  foreach split $splits {
+    lassign $split net pin x y slew
+    $net setDoNotTouch 0
+    set buffer [insert_buffer -buffer_cell $::env(TOP_TRUNK_BUFFER) -load_pins [list $pin] \
+      -location [list $x $y] -buffer_name trunk_split -net_name trunk_split]
+    set inst [[ord::get_db_block] findInst [get_full_name $buffer]]
+    $inst setDoNotTouch 1
+    $net setDoNotTouch 1
+    [[$inst findITerm Y] getNet] setDoNotTouch 1
+    lappend added $inst
+    puts [format "ECO trunk split: %s read %.1f ps, %s at %.1f um" [get_full_name $pin] $slew [$inst getName] $y]
+  }
+  detailed_placement
+  foreach inst $added { $inst setPlacementStatus FIRM }
+  global_route -end_incremental
+  detailed_route {*}$::eco_route
+  eco_extract
+  return [llength $added]
+}
+
+puts "ECO trunk split: [eco_split_trunks] runs split"
+eco_report split
+
+# ============================================================================
 # Repair rounds
 # ============================================================================
 # A round that leaves the setup or hold miss larger, or more pins over

@@ -45,12 +45,36 @@ foreach net [$block getNets] {
     lappend long_nets [$net getName]
   }
 }
+
+# Nets between the link stage in its channel and the band run about
+# 410 um over slices 0 to 3, as long as the links of the northern slices.
+# Those within the channel stay free: held to M4 and up, the stage's own
+# nets took more M4 tracks than the channel has (run t27).
+set micron [$block getDefUnits]
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND CLOCK} || [llength [$net getBTerms]]} continue
+  set stage 0
+  set others 0
+  set low  ""
+  set high ""
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[[$iterm getMTerm] getName] eq "CLK" || [[$inst getMaster] getName] eq "sbfd_slice"} {
+      set stage 0
+      break
+    }
+    if {[string match u_stage.* [$inst getName]]} { incr stage } else { incr others }
+    set y [lindex [$inst getLocation] 1]
+    if {$low eq "" || $y < $low} { set low $y }
+    if {$high eq "" || $y > $high} { set high $y }
+  }
+  if {$stage && $others && $high - $low > 50 * $micron} { lappend long_nets [$net getName] }
+}
 # The hop between a slice pin and the trunk buffer just above it in the
 # channel (the clock tree step's link repeaters) needs no layer above M5:
 # the pin is on M5 and the buffer a few microns away. Left free to M7, the router went up from ten of slice 5's
 # pins by vias whose M6 landing lies in the slice's M6 obstruction, which
 # it could not clear (runs t12 to t14).
-set micron [$block getDefUnits]
 set hops {}
 set trunks {}
 foreach name $long_nets {
@@ -77,7 +101,7 @@ set_net_routing -layers M4-M7 [get_nets $trunks]
 if {[llength $hops]} {
   set_net_routing -layers M4-M5 [get_nets $hops]
 }
-puts "Top routing: [llength $trunks] band to slice nets on M4 to M7, [llength $hops] hops to slice pins on M4 and M5"
+puts "Top routing: [llength $trunks] band to slice and stage nets on M4 to M7, [llength $hops] hops to slice pins on M4 and M5"
 
 # ============================================================================
 # Repair settings
