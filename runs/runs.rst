@@ -47,4 +47,12 @@ v1  both  views of run t21            hand-off views -2.8   -5.4     +5.0 n/a   
 k1  slice withdrawn-shape check       check          n/a    n/a      n/a  n/a      n/a    n/a      Withdrawn-shape check
 c1  top   t21, sign-off's extraction  final report   -33.1  -240     +3.9 n/a      0      184,279  Timing correlation
 c2  top   t21 repaired on that        final report   -42.1  -477     +4.9 n/a      0      184,329  Timing correlation
+t23 top   link stage, seven tries     clock tree     -125   n/a      +3.5 n/a      n/a    n/a      Top runs with link stage
+t24 top   empty M7 track by trunks    global route   -171.9 n/a      -118 5,686    73,027 n/a      Top runs with link stage
+t25 top   t24 without the track rule  global route   -78.5  n/a      -126 21,767   0      n/a      Top runs with link stage
+t26 top   band tree buffers joined    detailed route n/a    n/a      n/a  22,726   stop   n/a      Top runs with link stage
+t27 top   stage tree built apart      detailed route -39.3  n/a      -46  23,131   9,257  n/a      Top runs with link stage
+t28 top   band fence released         GDS            -96.6  -627     -15  12,301   0      n/a      Top runs with link stage
+w7  slice whole, bench of 12 runs     sign-off       +33.3  0        +7.7 n/a      0      n/a      Slice release
+w8  slice release bars                sign-off       +33.3  0        +7.7 n/a      0      n/a      Slice release
 === ===== =========================== ============== ====== ======== ==== ======== ====== ======== =========================

@@ -10,7 +10,7 @@ sbfd_slice,excepted_endpoints,0
 sbfd_slice,exceptions,2
 sbfd_slice,hold_slack_ns,0.007693
 sbfd_slice,period_ns,0.7407
-sbfd_slice,power_mw,82.5275
+sbfd_slice,power_mw,82.52
 sbfd_slice,setup_slack_ns,0.033304
 sbfd_slice,synth_cells,36537
 sbfd_slice,timed_endpoints,62124
