@@ -147,8 +147,8 @@ reason = "asynchronous assertion, released through the time-of-day reset synchro
 scheme = "other"
 modes  = ["func"]
 from   = ["core_rst_n"]
-to     = ["g_slice[*].u_slice.rst_n", "u_stage.*"]
-reason = "reaches the slices' reset, and the link stage's valid and ready registers that it clears, only through the consensus term of the test-mode bypass in the band (slices 0 to 3) or the link stage (slices 4 to 7), which test_mode = 0 covers; they take the two-flop slice reset pipeline, whose second stage is the band's or the stage's"
+to     = ["g_slice[*].u_slice.rst_n"]
+reason = "reaches the slices' reset only through the consensus term of the test-mode bypass in the band (slices 0 to 3) or the link stage (slices 4 to 7), which test_mode = 0 covers; the slices take the two-flop slice reset pipeline, whose second stage is the band's or the stage's"
 
 [[crossing]]
 scheme = "other"
