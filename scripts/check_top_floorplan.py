@@ -125,10 +125,18 @@ def check(args):
                 misses.append("channel north of slice %d is %.3f um, limit %.1f" % (k, channel, args.max_channel))
 
     # Band
+    # The band's fence goes after global placement, so a placed DEF may
+    # have none: the band then starts one slice pitch above slice 0.
     band = regions.get("band")
-    if not band:
-        raise Miss("no band region")
-    band_x0, band_y0, band_x1, band_y1 = band[0]
+    if band:
+        band_x0, band_y0, band_x1, band_y1 = band[0]
+    else:
+        if args.slices < 2:
+            raise Miss("no band region, and no slice pitch to place the band by")
+        pitch = slices[0][2] - slices[1][2]
+        band_x0, band_y0, band_x1, band_y1 = die_x0, slices[0][2] + pitch, die_x1, die_y1
+        print("check_top_floorplan: no band region, band taken from %.3f um, one slice pitch above slice 0"
+              % band_y0)
     channel = band_y0 - (slices[0][2] + slice_h)
     if channel > args.max_channel or channel < 0:
         misses.append("channel between the band and slice 0 is %.3f um, limit %.1f" % (channel, args.max_channel))
