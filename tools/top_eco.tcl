@@ -179,18 +179,21 @@ eco_report split
 # ============================================================================
 # Repair rounds
 # ============================================================================
-# A round that leaves the setup or hold miss larger, or more pins over
-# the slew limit, than before it is taken back with its wires. The rounds
-# end there, once nothing misses, or after a round that gained nothing.
+# A round whose misses weigh more than before it is taken back with its
+# wires: the setup and hold misses in ps, and 10 ps for each pin over the
+# slew limit. Taking back a round for any one of them growing undid a
+# round that took setup from -96.6 ps to about -33 ps (run t28). The
+# rounds end there, once nothing misses, or after a round that gained
+# nothing.
 proc eco_misses {} {
   lassign [eco_figures] setup hold slews
   set hold_miss [expr {min($hold - $::env(TOP_ECO_HOLD_MARGIN), 0.0)}]
-  list [expr {min($setup, 0.0)}] $hold_miss [expr {-double($slews)}]
+  expr {min($setup, 0.0) + $hold_miss - 10.0 * $slews}
 }
 
 for {set round 1} {$round <= $::env(TOP_ECO_ROUNDS)} {incr round} {
   set before [eco_misses]
-  if {[tcl::mathop::+ {*}$before] == 0} break
+  if {$before == 0} break
 
   begin_trial
   global_route -start_incremental
@@ -205,14 +208,14 @@ for {set round 1} {$round <= $::env(TOP_ECO_ROUNDS)} {incr round} {
   eco_extract
 
   set after [eco_misses]
-  if {[lsearch -exact [lmap old $before new $after { expr {$new < $old} }] 1] >= 0} {
+  eco_report "round $round"
+  if {$after < $before} {
     end_trial -undo
     eco_report "round $round undone"
     break
   }
   end_trial -keep
-  eco_report "round $round"
-  if {[tcl::mathop::+ {*}$after] == [tcl::mathop::+ {*}$before]} break
+  if {$after == $before} break
 }
 
 # ============================================================================
