@@ -153,7 +153,18 @@ foreach line [split $text \n] {
   }
   set name [string trim $line]
   if {$name eq "" || $list eq ""} continue
+  # An input port that nothing reads, such as the unused low address bits
+  # of the register port, is a driver without a load too.
   set pin [get_pins -quiet $name]
+  if {$pin eq "" && [get_ports -quiet $name] ne ""} {
+    set net [get_nets -quiet $name]
+    if {$list eq "none" && ($net eq "" || [get_pins -quiet -of_objects $net -filter "direction == input"] eq "")} {
+      incr unloaded
+    } else {
+      lappend bare $name
+    }
+    continue
+  }
   if {$pin eq ""} {
     lappend bare $name
     continue
