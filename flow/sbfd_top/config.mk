@@ -127,9 +127,11 @@ export DETAILED_ROUTE_ARGS = -droute_end_iter 64 -verbose 1 -drc_report_iter_ste
 # Repair of the routed design: each of its detailed routes is bounded too.
 # The filler step, where it runs, clears the flow's own repair variables,
 # so its hold margin has a name of its own.
+# Four rounds of repair took setup from -96.6 to -4.8 ps and the pins
+# over the slew limit from 32 to 2, each round still gaining (run t30).
 export TOP_ECO_ROUTE_SECONDS    = 600
 export TOP_ECO_HOLD_MARGIN      = $(HOLD_SLACK_MARGIN)
-export TOP_ECO_ROUNDS           = 4
+export TOP_ECO_ROUNDS           = 8
 export TOP_ECO_TRUNK_SLEW       = 300
 
 # The final report prints no timing of its own (SKIP_REPORT_METRICS).
