@@ -51,8 +51,10 @@ function_checks=${CI_FUNCTION_CHECKS:-lock,design,bench,coverage,mutants}
 layout_checks=constrained,sdc,exceptions,placement,macros,grid,routing,slack
 
 # ---------------------------------------------------------------- flow at full size
+# The router's results follow its thread count, so the top runs at the
+# count of its recorded layout run (t32).
 step slice_flow        4  ""                            93    make --no-print-directory slice-final TOOL_THREADS=4
-step top_flow          4  "slice_flow"                  907   make --no-print-directory top-final TOOL_THREADS=4
+step top_flow          8  "slice_flow"                  5400  make --no-print-directory top-final TOOL_THREADS=8
 
 # ---------------------------------------------------------------- routed layout
 step top_layout        4  "top_flow"                    2668  signoff_run sbfd_top.layout signoff/sbfd_top.toml \
