@@ -55,4 +55,10 @@ t27 top   stage tree built apart      detailed route -39.3  n/a      -46  23,131
 t28 top   band fence released         GDS            -96.6  -627     -15  12,301   0      n/a      Top runs with link stage
 w7  slice whole, bench of 12 runs     sign-off       +33.3  0        +7.7 n/a      0      n/a      Slice release
 w8  slice release bars                sign-off       +33.3  0        +7.7 n/a      0      n/a      Slice release
+x7  top   run t28, whole              sign-off       -89.1  -602     -15  n/a      0      n/a      Top sign-off burn-down
+t29 top   stage inputs left to repair detailed route stop   n/a      n/a  n/a      307    n/a      Top runs with link stage
+t30 top   t28 routes, rounds kept     GDS            -4.8   n/a      +5.0 12,301   0      n/a      Top runs with link stage
+y1  top   run t30, slack, slew, power sign-off       +1.7   0        +7.6 n/a      0      n/a      Top sign-off burn-down
+t32 top   release 1.0, from RTL       GDS            -0.2   n/a      +4.8 12,301   0      n/a      Top runs with link stage
+y2  top   run t32, timing and layout  sign-off       +1.7   0        +7.6 n/a      0      n/a      Top sign-off burn-down
 === ===== =========================== ============== ====== ======== ==== ======== ====== ======== =========================

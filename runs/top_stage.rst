@@ -17,7 +17,8 @@ it at the stage named.
 Run   Change                                                  Read at   Setup  Hold   Overflow
 ===== ======================================================= ========= ====== ====== =======
 t23a  stage fenced in its channel, tapped on slice 4's leaf   clock     -1152  n/a    n/a
-t23b  fence released after global placement                   clock     stopped
+t23b  fence released after global placement (stopped in the     clock     n/a    n/a    n/a
+      clock tree step)
 t23c  trims keep the fixed stage tap on the leaf              clock     -557   n/a    n/a
 t23d  stage inputs fed by a slice's link no longer taken as   clock     -470   n/a    n/a
       band links
@@ -26,6 +27,15 @@ t23f  stage to band nets kept from placement's repair         clock     -393   n
 t23g  stage to slice nets kept from repair too                clock     -125   +3.5   n/a
 t24   an empty M7 track beside every trunk net                global    -171.9 -117.9 5,686
 t25   t24 without it; scan segments end on cleared flops      global    -78.5  -125.9 21,767
+t26   band tree buffers joined to the band's group            global    -84.1  -92.4  22,726
+t27   the stage's tree built apart from the band's            global    -39.3  -46.0  23,131
+t28   band fence released after global placement              GDS       -96.6  -15.0  12,301
+t29   nets into the stage left to repair, stopped at 307      detailed  n/a    n/a    n/a
+      router violations
+t30   t28's routes, a repair round kept when its misses weigh GDS       -4.8   +5.0   12,301
+      less in all
+t32   t30's flow from RTL, eight rounds of repair, eight      GDS       -0.2   +4.8   12,301
+      threads throughout
 ===== ======================================================= ========= ====== ====== =======
 
 Fence. With the stage's cells in a fenced region, legalizing kept every
@@ -60,3 +70,36 @@ kept them all in channel 0, where global routing overflowed on M2, M4 and
 M6 (21,767 in all, against 1,294 in t21). The stage's region is now made
 after the others, and a buffer that drives a member of the band's group
 joins it and moves to the middle of its loads.
+
+Band fence. Releasing only the stage's fence did not bring the tree
+builder's buffers back into the band's group (runs t26 and t27), and
+joining them by script moved the upper buffers of every gated tree to the
+middle of the band, where horizontal overflow reached 13,000. The band's
+fence now goes after global placement too (run t28): overflow fell to
+12,301, nearly all of it in the stage's channel and the edge strips, and
+detailed routing ended with no violation. Run t29 left the nets into the
+stage's flops to repair, which strung so many buffers that detailed
+routing stopped at 307 violations, and was dropped.
+
+Repair of the routed design. On t28 the repair read setup -245 ps, hold
+-38.9 ps and 41 slews after routing, -96.6 ps, -15.0 ps and 41 after the
+clock balance, and 32 slews after 27 trunk splits. Its first round mended
+hold with 10,368 buffers but was taken back because one miss grew. A
+round is now kept when its misses weigh less in all (setup and hold in
+ps, 10 ps for each slew). On t28's routes (run t30) the four rounds read:
+
+===== ============ ========== ==========
+Round Setup, ps    Hold, ps   Slews
+===== ============ ========== ==========
+none  -96.6        -15.0      32
+1     -155.6       +4.9       18
+2     -58.3        +4.8       23
+3     -14.9        +4.9       4
+4     -4.8         +5.0       2
+===== ============ ========== ==========
+
+Sign-off's slack, electrical and power checks on t30 (run y1) read setup
++1.7 ps at SS, hold +7.6 ps, and 2 pins over the slew limit, at 354 ps
+(``u_stage.band_desc_data[45]$_DFF_P_/D``) and 349 ps. The flow now runs
+up to eight rounds, and run t32 builds the top from RTL with it at eight
+threads, the count that CI uses.
