@@ -10,14 +10,35 @@ snowdrop-sbfd integration
 ========
 
 Chip integration takes the block as one hard macro, ``sbfd_top``, which holds
-the band and eight placed copies of the hardened slice ``sbfd_slice``. The
-slice's own views are handed off as well, for timing across both levels.
-Every figure below names the run that gave it, as the table of runs names
-it. The top's figures are those of run t21. A register stage is being
-added to the links in the channel on the north edge of slice 4 (plan
-revision 2), so the top's outline, pins and power pins stay as given, but
-its timing, insertion delay, drop and chain lengths will be taken again on
-that layout and replace the t21 columns.
+the band, the link stage and eight placed copies of the hardened slice
+``sbfd_slice``. The slice's own views are handed off as well, for timing
+across both levels. Every figure below names the run that gave it, as the
+table of runs names it. The top's layout figures are those of run t32, its
+sign-off figures those of run y2 on that layout, and the slice's those of
+its release runs w7 and w8.
+
+1.1 Link stage
+--------------
+
+The link stage (``sbfd_link_stage``, instance ``u_stage``) registers every
+wire between the band and slices 4 to 7 once, in both directions. It lies
+in the channel between slices 3 and 4, where ``core_clk`` enters. The stage
+changes no port of the top, and no signal or supply pin has moved on its
+account. Its cells are the top's own, like the band's, so they are in the
+top's netlist, views, chains and drop. The cells are given in the following
+table.
+
+============================== =========== ============================= ===
+Cells                          Synthesized Routed                        Run
+============================== =========== ============================= ===
+link stage                     1,293       1,287, 635 of them scan flops t32
+top's own, band and link stage 21,253      59,620                        t32
+============================== =========== ============================= ===
+
+The routed count leaves out fill and tap cells and the slices. The stage
+adds one cycle on the links of slices 4 to 7 inside the block, as the
+snowdrop-sbfd interface gives in its section 2.3, and the header ports keep
+their latency of exactly 10 cycles.
 
 2 Outline and placement
 =======================
@@ -26,30 +47,32 @@ Both levels are rectangles with their origin at the lower left corner, and
 the LEF's ``FOREIGN`` origin is (0, 0). The outlines are given in the
 following table.
 
-=============== ====================== ========== ====== =====
-Level           Size, um               Aspect     Place  Run
-=============== ====================== ========== ====== =====
-``sbfd_top``    247.104 x 846.720      3.43:1     R0     t21
-``sbfd_slice``  235.000 x 93.690       2.51:1     R0     t21
-=============== ====================== ========== ====== =====
+============== ================= ====== ===== ===
+Level          Size, um          Aspect Place Run
+============== ================= ====== ===== ===
+``sbfd_top``   247.104 x 849.690 3.44:1 R0    t32
+``sbfd_slice`` 235.000 x 93.690  2.51:1 R0    w7
+============== ================= ====== ===== ===
 
 The block must be placed in R0, with north up, since its header pins face
 the pipes on the west and east sides. The slices stand inside the top at
 the origins given in the following table, all in R0, at a pitch of 101.76 um.
-The band lies above slice 0, up to the north edge.
+The band lies above slice 0, from y = 806.01 um up to the north edge. The
+link stage lies in the channel between slices 3 and 4, from y = 398.97 um to
+407.04 um.
 
-======= =============== =======
-Slice   Origin, um      Run
-======= =============== =======
-0       (6.048, 712.32) t21
-1       (6.048, 610.56) t21
-2       (6.048, 508.80) t21
-3       (6.048, 407.04) t21
-4       (6.048, 305.28) t21
-5       (6.048, 203.52) t21
-6       (6.048, 101.76) t21
-7       (6.048, 0.00)   t21
-======= =============== =======
+===== =============== ===
+Slice Origin, um      Run
+===== =============== ===
+0     (6.048, 712.32) t32
+1     (6.048, 610.56) t32
+2     (6.048, 508.80) t32
+3     (6.048, 407.04) t32
+4     (6.048, 305.28) t32
+5     (6.048, 203.52) t32
+6     (6.048, 101.76) t32
+7     (6.048, 0.00)   t32
+===== =============== ===
 
 3 Pins
 ======
@@ -63,17 +86,18 @@ south on the west and east edges and from west to east on the north edge.
 Each line gives the edge, the order on that edge, the pin, its layer and the
 centre of its shape in um.
 
-=========== ====== ===== ===== ======================================================
-Level       Edge   Layer Pins  Contents
-=========== ====== ===== ===== ======================================================
-top         west   M4    3,329 ``pk_hdr_in_*`` of pipe k beside slice k, and ``core_clk``
-top         east   M4    3,458 ``pk_hdr_out_*`` beside slice k, and ``desc_*`` at the
+=========== ====== ===== ===== ====================================================== =====
+Level       Edge   Layer Pins  Contents                                               Run
+=========== ====== ===== ===== ====================================================== =====
+top         west   M4    3,329 ``pk_hdr_in_*`` of pipe k beside slice k, and          t32
+                                ``core_clk``
+top         east   M4    3,458 ``pk_hdr_out_*`` beside slice k, and ``desc_*`` at the t32
                                 north end (130 pins, every fourth track)
-top         north  M5    207   ``s_axi_*``, ``tod_*``, resets, clocks and test ports
-slice       west   M4    416   ``hdr_in_*``
-slice       east   M4    416   ``hdr_out_*``
-slice       north  M5    247   links, configuration, time, scan and ``core_clk``
-=========== ====== ===== ===== ======================================================
+top         north  M5    207   ``s_axi_*``, ``tod_*``, resets, clocks and test ports  t32
+slice       west   M4    416   ``hdr_in_*``                                           w7
+slice       east   M4    416   ``hdr_out_*``                                          w7
+slice       north  M5    247   links, configuration, time, scan and ``core_clk``      w7
+=========== ====== ===== ===== ====================================================== =====
 
 The header pins of each pipe follow the field order of the header, from
 ``valid`` in the north to ``stamp`` in the south, each field from its top bit
@@ -82,7 +106,7 @@ it, so pipe k's 416 pins on each side span slice k's height. The upstream
 pipe stage must abut the west edge and the downstream stage the east edge,
 since each side leaves only 300 ps of the cycle outside the block (section
 4.3). ``core_clk`` enters on the west edge at y = 403.020 um, in the channel
-between slices 3 and 4.
+between slices 3 and 4 (run t32).
 
 3.2 Supply pins
 ---------------
@@ -91,14 +115,14 @@ The supply pins are given in the following table. The top's pins are its
 M9 straps over the full height. The slice's are its M6 straps over the full
 width, which the top joins with M7 straps.
 
-=========== ===== ====== ============= ============ ========================
-Level       Net   Layer  Straps        Width, um    Pitch, um
-=========== ===== ====== ============= ============ ========================
-top         VDD   M9     22            1.6          10.88, vertical
-top         VSS   M9     23            1.6          10.88, vertical
-slice       VDD   M6     17            0.288        5.4, horizontal
-slice       VSS   M6     17            0.288        5.4, horizontal
-=========== ===== ====== ============= ============ ========================
+===== === ===== ====== ========= =============== ===
+Level Net Layer Straps Width, um Pitch, um       Run
+===== === ===== ====== ========= =============== ===
+top   VDD M9    22     1.6       10.88, vertical t32
+top   VSS M9    23     1.6       10.88, vertical t32
+slice VDD M6    17     0.288     5.4, horizontal w7
+slice VSS M6    17     0.288     5.4, horizontal w7
+===== === ===== ====== ========= =============== ===
 
 The chip's grid must join every M9 strap of each net from above, along its
 length, and hold it at the rail. The block's drop figures take each M9
@@ -113,18 +137,24 @@ each slice and 2.4% in the top, so the block takes the whole 3% below its M9
 pins, and the chip's drop down to them must be carried in the chip's own
 budget. The measured drops are given in the following table. The slice's is
 the router's analysis with 3 mW for each SRAM and the flow's default
-activity, and its sign-off read 0.26% (run w5). The top's is the
-project's grid solution with each slice's 82.5 mW spread over its supply
-pins.
+activity, and its sign-off read 0.26% on each rail (run w7). The top's is
+the project's grid solution, with each slice's 82.52 mW spread over its
+supply pins and the top's own cells at the 26.70 mW of sign-off run y2's
+power report, 1.05 mW of it in the link stage.
 
-=========== ===== ========= ======= ================================ =====
-Level       Net   Drop      Limit   Worst place                      Run
-=========== ===== ========= ======= ================================ =====
-top         VDD   0.401%    2.4%    M5 at (146.51, 842.67) um        t21
-top         VSS   0.390%    2.4%    M5 at (5.92, 711.18) um          t21
-slice       VDD   0.376%    0.6%    M1 at (128.52, 49.41) um         t21
-slice       VSS   0.407%    0.6%    M1 at (124.85, 51.30) um         t21
-=========== ===== ========= ======= ================================ =====
+===== === ====== ===== ======================== =======
+Level Net Drop   Limit Worst place              Run
+===== === ====== ===== ======================== =======
+top   VDD 1.193% 2.4%  M5 at (6.11, 405.81) um  t32, y2
+top   VSS 1.250% 2.4%  M5 at (5.92, 406.08) um  t32, y2
+slice VDD 0.376% 0.6%  M1 at (128.52, 49.41) um w7
+slice VSS 0.407% 0.6%  M1 at (124.85, 51.30) um w7
+===== === ====== ===== ======================== =======
+
+The top's worst node lies at the west end of the channel between slices 3
+and 4, beside the clock entry and the link stage. Each slice reads at most
+1.25 mV on VDD and 1.12 mV on VSS at its M6 pins. Sign-off's own drop
+analysis stays an open item (section 9).
 
 4 Clocks
 ========
@@ -137,32 +167,33 @@ by division by two, with rising edges aligned at the block's pins, since
 paths between the two are timed as synchronous. ``tod_clk`` is
 asynchronous to both.
 
-============ ====== ===== ============== =============================
-Port         Edge   Layer Period         Place, um
-============ ====== ===== ============== =============================
-``core_clk`` west   M4    740.7 ps       (0.042, 403.020)
-``axi_clk``  north  M5    1,481.4 ps     (4.044, 846.678)
-``tod_clk``  north  M5    3,200 ps       (166.476, 846.678)
-============ ====== ===== ============== =============================
+============ ===== ===== ========== ================== ===
+Port         Edge  Layer Period     Place, um          Run
+============ ===== ===== ========== ================== ===
+``core_clk`` west  M4    740.7 ps   (0.042, 403.020)   t32
+``axi_clk``  north M5    1,481.4 ps (4.044, 849.648)   t32
+``tod_clk``  north M5    3,200 ps   (166.476, 849.648) t32
+============ ===== ===== ========== ================== ===
 
 4.2 Insertion delay
 -------------------
 
 The insertion delay from each clock port to the registers is given in the
-following table, in ps. It is the mean over the top's own registers, with
-the range over every clock sink, the slices' clock pins included. A slice's
-registers stand a further slice insertion behind its clock pin, as the
-table's last row gives, and the band's registers are balanced to them.
-The timing views carry these delays in their arcs.
+following table, in ps. It is the mean over the top's own registers, those
+of the band and the link stage, with the range over every clock sink, the
+slices' clock pins included. A slice's registers stand a further slice
+insertion behind its clock pin, as the table's last row gives, and the
+band's registers are balanced to them. The timing views carry these delays
+in their arcs.
 
-================================ ====== ====== ====== ================= =====
-Clock, to                        SS     TT     FF     Range at SS       Run
-================================ ====== ====== ====== ================= =====
-``core_clk``, band registers     491.0  375.4  310.4  270.2 to 545.8    t21
-``axi_clk``, band registers      495.4  394.8  336.6  461.6 to 529.2    t21
-``tod_clk``, band registers      85.0   63.9   52.0   78.3 to 92.1      t21
-``core_clk``, slice pin to regs  197.9  144.5  114.1  122.4 to 223.1    t21
-================================ ====== ====== ====== ================= =====
+=============================== ===== ===== ===== ============== ===
+Clock, to                       SS    TT    FF    Range at SS    Run
+=============================== ===== ===== ===== ============== ===
+``core_clk``, top's registers   590.0 455.3 379.6 353.3 to 666.2 t32
+``axi_clk``, top's registers    596.0 465.7 390.9 555.8 to 637.9 t32
+``tod_clk``, top's registers    95.8  72.8  59.5  88.3 to 103.5  t32
+``core_clk``, slice pin to regs 197.9 144.5 114.1 122.4 to 223.1 w7
+=============================== ===== ===== ===== ============== ===
 
 4.3 Port budgets
 ----------------
@@ -175,17 +206,22 @@ delay above behind the block's clock pin. The slack that the block leaves
 inside each budget is given in the following table, in ps, setup at SS and
 hold at FF.
 
-================= ========= ============ ========== ========= =====
-Ports             Direction Limit        Setup      Hold      Run
-================= ========= ============ ========== ========= =====
-``pk_hdr_in_*``   in        300 ps       +30.8      +20.3     t21
-``pk_hdr_out_*``  out       300 ps       +136.7     +18.2     t21
-``desc_*``        in        370 ps       +25.6      +16.8     t21
-``desc_*``        out       370 ps       -2.8       +77.8     t21
-``s_axi_*``       in        800 ps       +101.5     +20.5     t21
-``s_axi_*``       out       800 ps       +236.1     +69.4     t21
-``tod_time*``     in        1,400 ps     +1,581.0   +7.0      t21
-================= ========= ============ ========== ========= =====
+================ ========= ======== ======== ===== ===
+Ports            Direction Limit    Setup    Hold  Run
+================ ========= ======== ======== ===== ===
+``pk_hdr_in_*``  in        300 ps   +11.9    +11.1 t32
+``pk_hdr_out_*`` out       300 ps   +61.4    +11.5 t32
+``desc_*``       in        370 ps   +21.1    +33.7 t32
+``desc_*``       out       370 ps   +13.6    +73.2 t32
+``s_axi_*``      in        800 ps   +0.2     +17.4 t32
+``s_axi_*``      out       800 ps   +192.6   +77.3 t32
+``tod_time*``    in        1,400 ps +1,598.6 +7.5  t32
+================ ========= ======== ======== ===== ===
+
+The register port's inputs have no margin left. The flow's final report of
+run t32 read their worst path, ``s_axi_awvalid`` to the register slave's
+state, at -0.2 ps, while sign-off found setup met on the whole top with
+at least 1.7 ps (run y2).
 
 5 Resets
 ========
@@ -197,17 +233,19 @@ must hold it for at least the length given in the following table.
 =============== =============== ==============================================
 Reset           Minimum length  Effect
 =============== =============== ==============================================
-``core_rst_n``  16 core cycles  clears the slices and the band's core logic;
-                                headers in flight leave with ``valid`` 0
-``axi_rst_n``   8 axi cycles    clears the register slave; an access in flight
-                                is abandoned
-``tod_rst_n``   16 tod cycles   clears the time-of-day capture; ``time_now``
-                                holds its last value
+``core_rst_n``  16 core cycles  clears the slices and the band's core logic,
+                                and headers in flight leave with ``valid`` 0
+``axi_rst_n``   8 axi cycles    clears the register slave and abandons an
+                                access in flight
+``tod_rst_n``   16 tod cycles   clears the time-of-day capture, and
+                                ``time_now`` holds its last value
 =============== =============== ==============================================
 
 The release of ``core_rst_n`` is exact. With e1 the first rising edge of
 ``core_clk`` at which it is 1, the band leaves reset at e4 and the slices
-begin their cycle 0 at e7, all slices together. The header outputs and
+begin their cycle 0 at e7, all slices together. The link stage's reset
+register takes the place of the band's second slice reset stage for slices
+4 to 7, so these edges hold for every slice. The header outputs and
 ``desc_valid`` are 0 during a core reset, and the register port's ready
 outputs are 0 during a register reset.
 
@@ -218,23 +256,26 @@ In the shift mode every clock port carries the 200 MHz shift clock, and
 ``scan_en`` and ``test_mode`` are 1. ``test_mode`` also bypasses the reset
 synchronizers and enables every clock gate, so it must be tied or driven to
 0 in functional use. The chains are given in the following table, as traced
-in the final netlists. The kit's scan flop has only an inverted output, so
-the chains hold inverters. A chain whose count of inversions from
-``scan_in`` to ``scan_out`` is odd (chain 5) returns its data inverted.
+in the final netlists, from ``scan_in`` to ``scan_out``. The kit's scan flop
+has only an inverted output, so the chains hold inverters. A chain whose
+count of inversions from ``scan_in`` to ``scan_out`` is odd (chain 5)
+returns its data inverted.
 
-======= ===================================== ======== ========== =====
-Chain   Registers                             Length   Inversions Run
-======= ===================================== ======== ========== =====
-0       band core, then slices 0 to 7         26,426   27,288     t21
-1       band core, then slices 0 to 7         26,426   26,956     t21
-2       band core, then slices 0 to 7         26,426   26,956     t21
-3       band core, then slices 0 to 7         26,410   27,300     t21
-4       register domain                       128      134        t21
-5       time-of-day domain                    69       69         t21
-======= ===================================== ======== ========== =====
+===== ==================================================================== ====== ========== ===
+Chain Registers                                                            Length Inversions Run
+===== ==================================================================== ====== ========== ===
+0     slices 0 to 7, then 57 of the link stage and 2,845 of the band core  26,806 27,668     t32
+1     slices 0 to 7, then 232 of the link stage and 2,670 of the band core 26,806 27,324     t32
+2     slices 0 to 7, then 183 of the link stage and 2,719 of the band core 26,806 27,364     t32
+3     slices 0 to 7, then 163 of the link stage and 2,739 of the band core 26,790 27,682     t32
+4     register domain                                                      128    144        t32
+5     time-of-day domain                                                   69     73         t32
+===== ==================================================================== ====== ========== ===
 
 Each slice holds four chains of 2,988, 2,988, 2,988 and 2,986 flops (run
-t21). Six flops, the first stages of the synchronizers, are on no chain.
+w7). Six flops, the first stages of the synchronizers, are on no chain. The
+shift of a pattern through all six chains at once passed on the final
+netlists of run t32.
 
 7 Keep-outs and routing blockages
 =================================
@@ -243,7 +284,8 @@ The top's abstract blocks M1 to M9 over its whole outline, so the chip
 routes nothing across the block and reaches its signal pins at the die
 edge only. M8 and M9 carry the block's own grid, and the chip joins the M9
 straps from above. The slice's abstract blocks M1 to M6 over its outline,
-which leaves M7 for the top's wires across the slices.
+which leaves M7 for the top's wires across the slices. The top's abstract
+is that of run t32 and the slice's that of run w7.
 
 8 Views
 =======
@@ -253,19 +295,20 @@ databases to ``build/handoff/LEVEL/``, as given in the following table. The
 Liberty views are written one corner to a session, from the mode's
 constraints without ``set_driving_cell``, so that each view holds only its
 own corner's delays and no port driver. The timing reports time each mode
-at SS and FF, one corner a session.
+at SS and FF, one corner a session. The views of run t32 and their sizes
+are recorded in Hand-off views of run t32.
 
 ======================== ===========================================================
 File                     Contents
 ======================== ===========================================================
-``LEVEL.gds``            merged layout; the top's holds the slice's
+``LEVEL.gds``            merged layout, the top's with the slice's inside
 ``LEVEL.lef``            abstract with pins and blockages
 ``LEVEL_slow.lib``       timing view at SS, 0.63 V, 100 C
 ``LEVEL_typical.lib``    timing view at TT, 0.7 V, 25 C
 ``LEVEL_fast.lib``       timing view at FF, 0.77 V, 0 C
 ``LEVEL.v``              final netlist with scan
-``LEVEL_CORNER.spef``    parasitics of each corner; ASAP7's extraction has one
-                         corner, so the three are the same
+``LEVEL_CORNER.spef``    parasitics of each corner, the same three times since
+                         ASAP7's extraction has one corner
 ``LEVEL_func.sdc``       functional constraints, as written on the final layout
 ``LEVEL_shift.sdc``      shift constraints, as written on the final layout
 ``LEVEL_pins.txt``       pin order by edge (section 3.1)
@@ -290,21 +333,24 @@ Target                 Builds
 9 Open items
 ============
 
-The block is not signed off. The items open in sign-off and in the
-hand-off reports are given in the following table.
+The block is not signed off. The open items are given in the following
+table.
 
-================================ =================================================== =========
+================================ =================================================== ==========
 Item                             Figure                                              Run
-================================ =================================================== =========
-setup, links into slices 6, 7    -33.0 ps at SS on 15 endpoints, -238 ps in all      x4
-slew at trunk buffer inputs      7 pins over 320 ps, worst 342 ps, at SS             x3, x4
-descriptor outputs               -2.8 ps at SS against the 370 ps budget (the flow   t21
-                                 read +0.3 ps)
-top drop in sign-off             sign-off draws each slice's current at one node;    x2, x6
-                                 the project's grid solution reads 0.401% and
-                                 0.390%
-flat timing across the levels    hold -70.8 ps at SS and -44.1 ps at FF, on hop      t19
-                                 wires without parasitics; sign-off's hold is met
-link stage on slice 4's north    plan revision 2; the top's figures above are to     t21
-edge                             be taken again on its layout
-================================ =================================================== =========
+================================ =================================================== ==========
+slew at SS                       2 pins over the 320 ps limit, 354 ps at the link    y2
+                                 stage's input ``u_stage.band_desc_data[45]`` and
+                                 349 ps at the buffer input ``load_slew70129/A``
+                                 in the same channel
+top drop in sign-off             sign-off's analysis draws each slice's current at   x7, y2
+                                 one node and reads 2.67% on VDD and 3.34% on VSS,
+                                 where the project's grid solution reads 1.193%
+                                 and 1.250% on run t32 (section 3.3)
+flat timing across the levels    hold -1.7 ps at FF in both modes from               t32
+                                 ``p5_hdr_in_src_addr[87]`` into slice 5's first
+                                 header stage, which sign-off times by the slice's
+                                 views and finds met, and setup +1.8 ps at SS
+sign-off record                  the top has no recorded sign-off run, since it      n/a
+                                 does not yet sign off
+================================ =================================================== ==========

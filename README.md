@@ -9,56 +9,65 @@ sessions, checks the replies and keeps their status. A band at the north edge
 merges the slices' probe descriptors and round-trip reports, holds the
 AXI4-Lite registers and brings the time of day into the core clock domain.
 
-![Routed top (run t21): the band at the north edge and eight slices](doc/images/sbfd_top.png)
+![Routed top (run t32): the band at the north edge, the link stage in the channel above slice 4, and eight slices](doc/images/sbfd_top.png)
 
-**Status: not signed off.** The slice signs off (SIGNOFF PASS, runs w5 and w6). The
-top is routed to a GDS with no router violation, passes DRC, LVS, equivalence,
-the RTL comparison, crossings, gate-level runs and every function check, and
-meets setup and hold in the flow's own timing (run t21), but sign-off reads
-setup at -33 ps on 15 links from the band into slices 6 and 7, and
-slews of up to 342 ps against 320 ps at 7 trunk buffer inputs (run x4). Its drop
-analysis takes each slice's current in at one point, which the project's
-own drop check stands in for. The block as a whole is therefore not signed
-off. The open items stand in `signoff/pending`, and the runs in `runs/`.
+Release 1.0 gives the figures below, those of the top built by commit 0302798 (run t32).
+
+**Status: the slice is signed off; the top is not.** The slice passes its
+whole sign-off and its release run (SIGNOFF PASS, runs w7 and w8). The top
+now carries the link stage at mid-height and is routed with no router
+violation. Its last whole sign-off (x7, on run t28) passed DRC, LVS,
+levels, equivalence, the RTL comparison, gate-level runs, bench, coverage
+and mutants. On the layout of release 1.0 (run t32) sign-off passes setup
+(+1.7 ps), hold (+7.6 ps), crossings, LVS, routing and equivalence (run
+y2), but reads 2 pins over the 320 ps slew limit, at 354 and 349 ps. Its
+drop item stays open as a `tool:` row: sign-off's drop analysis takes each
+slice's current in at one node at its centre, and the project's own drop
+check stands in for it. The project's flat timing reads hold -1.7 ps at FF
+inside slice 5 on header inputs (t32). No whole sign-off has run on t32, so the
+top has no recorded run and no release run. The open items stand in
+`signoff/pending` with their figures, and the runs in `runs/`.
 
 ## Targets and results
 
-The targets are the specification's. The figures of the slice are from its
-whole sign-off run w5 (SIGNOFF PASS, commit 58cec13), and those of the top
-from run t21 (commit e0f538e), with the sign-off runs x3 (every check but
-drc, on run t19, whose layout differs from t21's only in the cells of the
-last hold repair) and x4 (the layout checks and timing on run t21). Run
-t22 (commit d4f1489) repeats run t21 with the clock balance's buffers named
-by step. The testbench figures
-come from the sign-off's testbench runs at both levels. The runs are
-recorded in `runs/`.
+The targets are the specification's. The slice's figures are from its
+whole sign-off w7 and release run w8 (commit fb3bea0). The top's are from
+run t32 (commit 0302798, the flow of release 1.0 built from RTL at eight
+threads) and sign-off run y2 on it, with the whole sign-off run x7 on run
+t28 (commit dfe467d), whose layout t32 repairs further, where a check was
+not repeated. The testbench figures come from sign-off's testbench runs
+and the gate-level workload on the top's final netlist.
 
-| Target                         | Specification                     | Slice (run w5)         | Top (run t21)                         |
+| Target                         | Specification                     | Slice (w7, w8)         | Top (t32, y2)                        |
 |--------------------------------|-----------------------------------|------------------------|---------------------------------------|
-| Clock, setup at SS with 5% OCV | 740.7 ps, slack at least 0        | +33.3 ps               | -33.0 ps sign-off (x4), +0.3 ps flow  |
-| Hold at SS and FF              | slack at least 0                  | +7.7 ps (FF)           | met (x4), +5.0 ps flow (FF)           |
+| Clock, setup at SS with 5% OCV | 740.7 ps, slack at least 0        | +33.3 ps               | +1.7 ps (y2), flow -0.2 ps                                |
+| Hold at SS and FF              | slack at least 0                  | +7.7 ps (FF)           | +7.6 ps (y1, FF), flow +4.8 ps                                 |
 | Uncertainty                    | 22 ps setup, 8 ps hold            | in the SDC             | in the SDC                            |
 | Port budgets                   | 300, 300, 370, 800 and 1,400 ps   | 330 ps header, derived | as locked, at mean arrival            |
-| Header latency                 | exactly 10 cycles                 | 10 to 10 (testbench)   | 10 to 10 (testbench)                  |
-| Headers per 1,000 cycles       | at least 1,000                    | 1,000 (testbench)      | 1,000 (testbench)                     |
-| Sweep pass                     | at most 2,048 cycles              | 896 (testbench)        | 896 (testbench)                       |
-| Slew                           | at most 320 ps                    | met                    | 7 pins over, up to 342 ps (x4)        |
-| Vt mix                         | SLVT at most 35%                  | 3.6%                   | 10.1%                                 |
-| Utilization                    | 62% a slice                       | 62.04%                 | n/a                                   |
-| Channels                       | at most 12 um                     | n/a                    | 8.07 um                               |
-| Outline                        | about 3.5:1                       | 235.0 x 93.69 um       | 247.1 x 846.2 um, 3.42:1              |
+| Header latency                 | exactly 10 cycles                 | 10 to 10 (testbench)   | 10 to 10 (RTL and gate level)         |
+| Headers per 1,000 cycles       | at least 1,000                    | 1,000 (testbench)      | 1,000 (RTL and gate level)            |
+| Sweep pass                     | at most 2,048 cycles              | 896 (testbench)        | 896 (RTL and gate level)              |
+| Slew                           | at most 320 ps                    | met                    | 2 pins over, 354 ps worst (y2)                                 |
+| Vt mix                         | SLVT at most 35%                  | 3.6%                   | 11.6% (t32)                                   |
+| Utilization                    | 62% a slice                       | 62.04%                 | band 60.7% (t28)                      |
+| Channels                       | at most 12 um                     | n/a                    | 8.07 um, the stage in the one above slice 4 |
+| Outline                        | about 3.5:1                       | 235.0 x 93.69 um       | 247.1 x 849.7 um, 3.44:1              |
+| Die area goal                  | slice 21,790 to 22,250 um2, top at most 211,500 um2 | 22,017 um2 | 209,960 um2              |
 | Layers                         | slice M1-M6, top M7, power M8-M9  | M1-M6, supply pins M6  | M1-M7, grid M8-M9                     |
-| Static IR drop                 | 3% a rail: 0.6% slice, 2.4% top   | 0.26%                  | 0.40% VDD, 0.39% VSS (own check, t19) |
+| Static IR drop                 | 3% a rail: 0.6% slice, 2.4% top   | 0.26%                  | own check 1.19% VDD, 1.25% VSS (t32); sign-off 2.67%, 3.34% (tool row)                                   |
 | Withdrawn SRAM shape           | none in any netlist or layout     | none                   | none                                  |
-| Cells                          | about 38,000 a slice, 28,000 band | 36,537 synthesized     | 41,689 own, with scan and repair      |
+| Cells                          | about 38,000 a slice, 28,000 band | 36,537 synthesized     | 21,253 synthesized, band and link stage (x7) |
 | Router violations              | none                              | 0                      | 0                                     |
-| DRC and LVS                    | clean                             | pass (w5)              | pass (x5)                             |
+| DRC and LVS                    | clean                             | pass (w7, w8)          | DRC pass (x7, t28), LVS pass (y2)                                  |
 
-The top's static drop is the project's own check (`scripts/ir_grid.py`,
-described in `scripts/README.rst`), since sign-off's drop analysis takes
-each slice's current in at one node at its centre and reads 2.67% on VDD
-and 3.34% on VSS (run x2); that item stays open with the reason in
-`signoff/pending`.
+The link stage registers every wire between the band and slices 4 to 7 in
+the channel on the north edge of slice 4, so that each half of the reach
+closes in one cycle; the band adds one register on the broadcasts to
+slices 0 to 3, so every slice sees them with the same latency
+(specification, link stage). The runs that placed it, and the repair of
+the routed top that now reads sign-off's own extraction, are recorded in
+`runs/` (Top runs with link stage, Top sign-off burn-down, Timing
+correlation).
 
 ## Layout of the repository
 
@@ -94,6 +103,9 @@ programs, with their versions and the step that each runs, are named in
 | `make signoff`          | both levels rebuilt and signed off, with the project's own checks |
 | `make views`            | the hand-off views of both levels |
 | `make picture`          | the layout pictures in `doc/images/` |
+| `make workload-gate`    | the sustained workload on the top's final netlists |
+| `make xcheck-top`       | the four-state reset run of the top, RTL and final netlists |
+| `make flat-timing`      | setup and hold across both levels, every mode and corner |
 | `make top-report TOP_STAGE=6_final` | timing, area and Vt mix of a saved stage of the top |
 
 Build output goes to `build/`, which may be a link to a scratch disk.
