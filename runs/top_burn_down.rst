@@ -99,3 +99,25 @@ mutants passed in x7:
 
 x7 read 684.9 mW for the whole top, 209,960 um2 of die and 21,253
 synthesized cells of the top's own (the band and the link stage).
+
+7 Margin of the two halves of the reach
+=======================================
+
+The specification aims at 100 ps of setup slack at SS on each half of the
+reach. The flow's timer, on sign-off's extraction of run t32's final
+layout (6_final.spef, read for each corner), gives the worst paths through
+the link stage's flops as follows; only the slices-to-stage half reaches
+the aim.
+
+======================= ======================================================== ==========
+Half                    Worst endpoint                                           Slack, ps
+======================= ======================================================== ==========
+band to stage           ``u_stage.slice_desc_ready[5]``                          +70.6
+stage to band           ``u_band.u_report_merge.g_receiver[5]...beat_data[29]``  +16.9
+slices to stage         ``u_stage.band_desc_data[7]``                            +103.0
+stage to slices         slice 7's ``cfg_req_slice[1]``                           +3.2
+======================= ======================================================== ==========
+
+The repair of the routed design works to zero slack, not to this aim, and
+the stage-to-slice-7 path crosses two trunk runs (channels 5 and 7) from a
+flop in the stage's channel; both are open.
