@@ -60,5 +60,5 @@ t29 top   stage inputs left to repair detailed route stop   n/a      n/a  n/a   
 t30 top   t28 routes, rounds kept     GDS            -4.8   n/a      +5.0 12,301   0      n/a      Top runs with link stage
 y1  top   run t30, slack, slew, power sign-off       +1.7   0        +7.6 n/a      0      n/a      Top sign-off burn-down
 t32 top   release 1.0, from RTL       GDS            -0.2   n/a      +4.8 12,301   0      n/a      Top runs with link stage
-y2  top   run t32, timing and layout  sign-off       +1.7   0        +7.6 n/a      0      n/a      Top sign-off burn-down
+y2  top   run t32, timing and layout  sign-off       +1.8   0        +7.6 n/a      0      n/a      Top sign-off burn-down
 === ===== =========================== ============== ====== ======== ==== ======== ====== ======== =========================

@@ -66,7 +66,16 @@ coupling off the runs, overflowed routing and was dropped (run t24).
 
 x7 failed the port skew of core_clk by 1 ps at 7 of 11,608 port
 registers (38.0 ps against 37.0 ps), at the band's report receiver of
-slice 7. It was not run on t30.
+slice 7. On t32 (run y2) it read 37.3 ps at 3 port registers, the same
+receiver's ``link_ready`` clocked 37 ps after the mean:
+
+.. code-block:: text
+
+   FAIL  clocks       21 of 22 items passed, 2930 s
+     fail port_skew/func/SS/core_clk: 0.037308 ns (at most 0.037035),
+     u_band.u_report_merge.g_receiver[7].u_receiver.link_ready$_DFF_P_/CLK at 0.6271,
+     mean 0.5898; 3 of 11608 port registers over
+   figures: die_area_um2=2.0996e+05 power_mw=686.94 setup_slack_ns=0.001759 hold_slack_ns=0.007582
 
 5 Drop
 ======

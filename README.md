@@ -19,8 +19,9 @@ now carries the link stage at mid-height and is routed with no router
 violation. Its last whole sign-off (x7, on run t28) passed DRC, LVS,
 levels, equivalence, the RTL comparison, gate-level runs, bench, coverage
 and mutants. On the layout of release 1.0 (run t32) sign-off passes setup
-(+1.7 ps), hold (+7.6 ps), crossings, LVS, routing and equivalence (run
-y2), but reads 2 pins over the 320 ps slew limit, at 354 and 349 ps. Its
+(+1.8 ps), hold (+7.6 ps), crossings, LVS, routing and equivalence (run
+y2), but reads 2 pins over the 320 ps slew limit, at 354 and 349 ps, and
+a core clock port skew of 37.3 ps against 37.0 ps at 3 port registers. Its
 drop item stays open as a `tool:` row: sign-off's drop analysis takes each
 slice's current in at one node at its centre, and the project's own drop
 check stands in for it. The project's flat timing reads hold -1.7 ps at FF
@@ -40,7 +41,7 @@ and the gate-level workload on the top's final netlist.
 
 | Target                         | Specification                     | Slice (w7, w8)         | Top (t32, y2)                        |
 |--------------------------------|-----------------------------------|------------------------|---------------------------------------|
-| Clock, setup at SS with 5% OCV | 740.7 ps, slack at least 0        | +33.3 ps               | +1.7 ps (y2), flow -0.2 ps                                |
+| Clock, setup at SS with 5% OCV | 740.7 ps, slack at least 0        | +33.3 ps               | +1.8 ps (y2), flow -0.2 ps                                |
 | Hold at SS and FF              | slack at least 0                  | +7.7 ps (FF)           | +7.6 ps (y1, FF), flow +4.8 ps                                 |
 | Uncertainty                    | 22 ps setup, 8 ps hold            | in the SDC             | in the SDC                            |
 | Port budgets                   | 300, 300, 370, 800 and 1,400 ps   | 330 ps header, derived | as locked, at mean arrival            |
