@@ -343,6 +343,8 @@ slew at SS                       2 pins over the 320 ps limit, 354 ps at the lin
                                  stage's input ``u_stage.band_desc_data[45]`` and
                                  349 ps at the buffer input ``load_slew70129/A``
                                  in the same channel
+core clock port skew             37.3 ps against 37.0 ps at 3 of 11,608 port         y2
+                                 registers, the band's report receiver of slice 7
 top drop in sign-off             sign-off's analysis draws each slice's current at   x7, y2
                                  one node and reads 2.67% on VDD and 3.34% on VSS,
                                  where the project's grid solution reads 1.193%
