@@ -187,3 +187,83 @@ proc cb_balance {settle tag} {
     $settle
   }
 }
+
+# ============================================================================
+# Port register skew
+# ============================================================================
+# The specification bounds the clock arrival of every register on a port
+# path to 5% of the period from their mean. The band's tree is built
+# with a skew bound on estimated wires, but on run t32's routes one
+# corner of the band (x 20 to 65 um, y 815 to 850 um) came out 29 to
+# 36 ps after the mean, with the receivers' link_ready at +37.3 ps at
+# sign-off against 37.0 ps (run y2): those leaves hang one level deeper,
+# or behind a buffer with a long net of 47 um.
+#
+# cb_port_skew SETTLE REGISTERS LIMIT takes each leaf buffer that clocks
+# a register of REGISTERS (clock pins) more than LIMIT ps after their mean
+# one level up the tree: where every load of its parent buffer is such a
+# leaf, the parent goes, and else the leaf's input moves to the parent's
+# input net. SETTLE places, routes and extracts the change.
+proc cb_port_skew {settle registers limit} {
+  for {set step 0} {$step < 3} {incr step} {
+    set mean [cb_mean $registers]
+    set late {}
+    set worst 0.0
+    foreach pin $registers {
+      set gap [expr {[get_property $pin arrival_max_rise] - $mean}]
+      set worst [expr {max($worst, $gap)}]
+      if {$gap <= $limit} continue
+      set leaf [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
+      if {$leaf eq "NULL"} continue
+      dict set late [[$leaf getInst] getName] [$leaf getInst]
+    }
+    puts [format "Port skew: %d registers, mean %.1f ps, latest +%.1f ps, %d leaf buffers over +%.1f ps" \
+      [llength $registers] $mean $worst [dict size $late] $limit]
+    if {![dict size $late]} break
+
+    # Group the late leaves by their parent buffer.
+    set parents {}
+    dict for {name leaf} $late {
+      set input [$leaf findITerm A]
+      if {$input eq "NULL"} continue
+      set parent_net [$input getNet]
+      set driver [$parent_net getFirstOutput]
+      if {$driver eq "NULL" || [[$driver getInst] findITerm A] eq "NULL"} {
+        puts "Port skew: $name hangs on no buffer, left as it is"
+        continue
+      }
+      dict lappend parents [$parent_net getName] $leaf
+    }
+    if {![dict size $parents]} break
+
+    global_route -start_incremental
+    set block [ord::get_db_block]
+    dict for {net_name leaves} $parents {
+      set parent_net [$block findNet $net_name]
+      set parent [[$parent_net getFirstOutput] getInst]
+      set upper [[$parent findITerm A] getNet]
+      set loads [lsearch -all -inline -not [$parent_net getITerms] [$parent_net getFirstOutput]]
+      if {[llength $loads] == [llength $leaves]} {
+        $parent setDoNotTouch 0
+        $parent_net setDoNotTouch 0
+        set name [$parent getName]
+        foreach iterm $loads {
+          $iterm disconnect
+          $iterm connect $upper
+        }
+        set ::cb_added [lsearch -all -inline -not $::cb_added $parent]
+        odb::dbInst_destroy $parent
+        odb::dbNet_destroy $parent_net
+        puts "Port skew: $name taken out, [llength $loads] leaves one level up"
+      } else {
+        foreach leaf $leaves {
+          set iterm [$leaf findITerm A]
+          $iterm disconnect
+          $iterm connect $upper
+          puts "Port skew: [$leaf getName] moved from [$parent getName]'s output to its input"
+        }
+      }
+    }
+    $settle
+  }
+}

@@ -133,6 +133,20 @@ export TOP_ECO_ROUTE_SECONDS    = 600
 export TOP_ECO_HOLD_MARGIN      = $(HOLD_SLACK_MARGIN)
 export TOP_ECO_ROUNDS           = 8
 export TOP_ECO_TRUNK_SLEW       = 300
+# A leaf of the band's tree that clocks a port register this many ps
+# after the mean of all port registers goes one level up the tree; the
+# specification allows 37.0 ps (5% of the period), and sign-off read
+# 1 ps more than the router's timer on run t32 (runs y2 and t32).
+export TOP_ECO_PORT_SKEW        = 28
+# Slice inputs under this hold slack at FF get a buffer in front of their
+# pin, where their setup slack exceeds TOP_ECO_SLICE_HOLD_SETUP: flat
+# timing read the header inputs 7 ps worse than the slice's view did.
+export TOP_ECO_SLICE_HOLD_MARGIN = 12
+export TOP_ECO_SLICE_HOLD_SETUP  = 60
+export TOP_HOLD_BUFFER          = BUFx2_ASAP7_75t_R
+# The drive that a detoured link's driver is given, in the driver's own
+# threshold voltage.
+export TOP_ECO_MEND_BUFFER      = BUFx12f
 
 # The final report prints no timing of its own (SKIP_REPORT_METRICS).
 export POST_FINAL_REPORT_TCL    = $(TOP_FLOW)/final_figures.tcl
