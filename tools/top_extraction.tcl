@@ -28,3 +28,17 @@ if {[info commands ::top_router_read_spef] eq ""} {
     }
   }
 }
+
+# ============================================================================
+# Threshold voltage swaps on the last setup misses
+# ============================================================================
+# Timed on sign-off's extraction of the layout as loaded, before the
+# report writes the final database, DEF and netlist.
+source $::env(TOP_FLOW)/final_swap.tcl
+set_propagated_clock [all_clocks]
+write_def $::env(RESULTS_DIR)/6_swap.def
+top_signoff_extract $::env(RESULTS_DIR)/6_swap.def $::env(RESULTS_DIR)/6_swap.spef
+foreach corner $::env(CORNERS) {
+  ::top_router_read_spef -corner $corner $::env(RESULTS_DIR)/6_swap.spef
+}
+swap_setup_misses
