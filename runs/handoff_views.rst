@@ -1,10 +1,10 @@
 .. ===========================================================================
-.. handoff_views.rst : hand-off views of run t32
+.. handoff_views.rst : hand-off views of runs t32 and t35
 .. ===========================================================================
 
-=========================
-Hand-off views of run t32
-=========================
+==================================
+Hand-off views of runs t32 and t35
+==================================
 
 The hand-off views and reports of both levels were written with ``make
 views`` from the worktree on commit 0302798, on the final layout of run
@@ -209,3 +209,50 @@ The views were not read back by a chip-level flow. The slice's drop rests
 on the flow's default activity, not on the testbench's. The top's timing
 views carry the slices' models, so they hold only what the slices' own
 views hold.
+
+5 Views of run t35
+==================
+
+The views and reports were written again on the final layout of run t35
+(commit 0e797e3, the flow with the repair's mends, the port skew trims
+and the final threshold voltage swaps), with the top's cells' power from
+the power report of sign-off run x9 on that layout:
+
+.. code-block:: text
+
+   make views TOOL_THREADS=2 TOP_CELL_POWER=<x9's power/instances.tsv>
+
+It took 1 min 49 s, wall clock. The slice's views and reports are those
+of run t32, whose slice is the same. The top's summary lines, in ps:
+
+===== ===== ======= ========== ======== ========= ========
+Level Mode  Corner  Setup WNS  TNS      Hold WNS  Hold TNS
+===== ===== ======= ========== ======== ========= ========
+top   func  SS      +3.1       0        +23.1     0
+top   func  FF      +120.9     0        +3.1      0
+top   shift SS      +531.7     0        +23.1     0
+top   shift FF      +643.5     0        +3.1      0
+top   func  TT      +82.2      0        +11.9     0
+===== ===== ======= ========== ======== ========= ========
+
+The worst setup path at SS in the functional mode runs inside the band,
+from ``u_band.u_report_merge.g_receiver[2].u_receiver.item_valid`` to
+``u_band.u_report_merge.merged_data[56]`` (+3.1 ps); the register port's
+path to ``u_band.u_axi_slave.state[2]`` reads +13.9 ps. No pin is over
+the slew limit; the least margin at SS is 2.3 ps:
+
+.. code-block:: text
+
+   max slew
+
+   Pin                                   Limit   Slew  Slack
+   ---------------------------------------------------------
+   port_s_axi_rdata_24_15768/A           320.0  317.7    2.3 (MET)
+
+The top's drop, with each slice at 82.52 mW spread over its supply pins:
+
+.. code-block:: text
+
+   ir_grid: VDD: 26451 nodes, 981.2 mA, solved in 323 steps; worst 8.35 mV (1.193%) on M5 at (6.11, 405.81) um
+   ir_grid: VSS: 26578 nodes, 981.2 mA, solved in 416 steps; worst 8.75 mV (1.250%) on M5 at (5.92, 406.08) um
+   ir_grid: PASS, worst drop 1.250% within the limit of 2.4%
