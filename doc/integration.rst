@@ -13,9 +13,13 @@ Chip integration takes the block as one hard macro, ``sbfd_top``, which holds
 the band, the link stage and eight placed copies of the hardened slice
 ``sbfd_slice``. The slice's own views are handed off as well, for timing
 across both levels. Every figure below names the run that gave it, as the
-table of runs names it. The top's layout figures are those of run t32, its
-sign-off figures those of run y2 on that layout, and the slice's those of
-its release runs w7 and w8.
+table of runs names it. The top's layout figures are those of run t32,
+whose floorplan, pins, grid and scan chains run t35 keeps, its sign-off
+figures those of run y2 on that layout where no later run is named, and
+the slice's those of its release runs w7 and w8. Release 1.0 is run t35:
+its repair of the routed top changes only buffers, threshold voltages and
+the band's clock leaves, and its timing, slew and drop figures are those
+of its hand-off views and of sign-off run x9.
 
 1.1 Link stage
 --------------
@@ -296,7 +300,7 @@ Liberty views are written one corner to a session, from the mode's
 constraints without ``set_driving_cell``, so that each view holds only its
 own corner's delays and no port driver. The timing reports time each mode
 at SS and FF, one corner a session. The views of run t32 and their sizes
-are recorded in Hand-off views of run t32.
+are recorded in Hand-off views of runs t32 and t35.
 
 ======================== ===========================================================
 File                     Contents
@@ -339,20 +343,14 @@ table.
 ================================ =================================================== ==========
 Item                             Figure                                              Run
 ================================ =================================================== ==========
-slew at SS                       2 pins over the 320 ps limit, 354 ps at the link    y2
-                                 stage's input ``u_stage.band_desc_data[45]`` and
-                                 349 ps at the buffer input ``load_slew70129/A``
-                                 in the same channel
-core clock port skew             37.3 ps against 37.0 ps at 3 of 11,608 port         y2
-                                 registers, the band's report receiver of slice 7
-top drop in sign-off             sign-off's analysis draws each slice's current at   x7, y2
+top drop in sign-off             sign-off's analysis draws each slice's current at   x9
                                  one node and reads 2.67% on VDD and 3.34% on VSS,
                                  where the project's grid solution reads 1.193%
-                                 and 1.250% on run t32 (section 3.3)
-flat timing across the levels    hold -1.7 ps at FF in both modes from               t32
-                                 ``p5_hdr_in_src_addr[87]`` into slice 5's first
-                                 header stage, which sign-off times by the slice's
-                                 views and finds met, and setup +1.8 ps at SS
-sign-off record                  the top has no recorded sign-off run, since it      n/a
-                                 does not yet sign off
+                                 and 1.250% on run t35 (section 3.3)
+flat timing across the levels    hold -1.8 ps at FF in both modes from               t35
+                                 ``p5_hdr_in_seq[8]`` into slice 5's first header
+                                 stage, which sign-off times by the slice's views
+                                 and finds met, and setup +3.7 ps at SS
+sign-off record                  the top has no recorded sign-off run, since the     n/a
+                                 drop item stays open
 ================================ =================================================== ==========

@@ -61,4 +61,13 @@ t30 top   t28 routes, rounds kept     GDS            -4.8   n/a      +5.0 12,301
 y1  top   run t30, slack, slew, power sign-off       +1.7   0        +7.6 n/a      0      n/a      Top sign-off burn-down
 t32 top   release 1.0, from RTL       GDS            -0.2   n/a      +4.8 12,301   0      n/a      Top runs with link stage
 y2  top   run t32, timing and layout  sign-off       +1.8   0        +7.6 n/a      0      n/a      Top sign-off burn-down
+w9  slice t32 slice, new machine      sign-off       +33.3  0        +7.7 n/a      0      n/a      Top sign-off burn-down
+w10 slice release bars, new machine   sign-off       +33.3  0        +7.7 n/a      0      n/a      Top sign-off burn-down
+t33 top   port skew trims, mends      GDS            -35.6  -293     -10  12,301   0      n/a      Top sign-off burn-down
+y3  top   run t33, power and drop     sign-off       n/a    n/a      n/a  n/a      n/a    n/a      Top sign-off burn-down
+t34 top   pads leave clock pins out   GDS            -35.5  -293     +4.8 12,301   0      n/a      Top sign-off burn-down
+t35 top   t32 rounds, mends, trims    final report   -3.5   -3.8     +3.1 12,301   0      n/a      Top sign-off burn-down
+x8  top   t35 before swaps, stopped   sign-off       -3.3   -3.3     n/a  n/a      0      n/a      Top sign-off burn-down
+t35 top   then Vt swaps, 7 cells      GDS            +3.1   0        +3.1 12,301   0      n/a      Top sign-off burn-down
+x9  top   run t35, whole              sign-off       +4.0   0        +3.1 n/a      0      n/a      Top sign-off burn-down
 === ===== =========================== ============== ====== ======== ==== ======== ====== ======== =========================

@@ -130,3 +130,148 @@ stage to slices         slice 7's ``cfg_req_slice[1]``                          
 The repair of the routed design works to zero slack, not to this aim, and
 the stage-to-slice-7 path crosses two trunk runs (channels 5 and 7) from a
 flop in the stage's channel; both are open.
+
+On run t35's final layout the same measure reads +70.6 ps (band to
+stage), +16.9 ps (stage to band), +148.3 ps (slices to stage, at
+``u_stage.band_desc_valid[7]``) and +3.9 ps (stage to slices, slice 7's
+``cfg_req_slice[1]``): the strong drivers of the mends lifted the slices'
+half, and the other three halves stand as on t32.
+
+8 Runs t33 and t34: port skew, detoured links and slice input hold
+===================================================================
+
+Run t32 was built again from a clean build folder on a new machine, with
+the same thread count: its routed database (the log's checksum of
+``5_2_route``) and every figure of its repair came out the same (setup
+-245.0 ps, hold -38.9 ps and 41 slews after routing, rounds 1 to 5 as on
+t32). The slice, built the same way, passed its whole sign-off (w9) and
+its release run (w10) with the figures of w7.
+
+Three causes were read on t32's final database with sign-off's
+extraction:
+
+- Port skew. The 14 port registers on the band leaf
+  ``clkbuf_leaf_148`` (the report and descriptor receivers of slices 2 and
+  3, and ``g_receiver[7].link_ready``) were clocked 35 to 36 ps after the
+  mean of the 11,610 port registers, and those on leaves 143 and 144 29 to
+  31 ps after it. Leaf 148 hangs one level deeper than its neighbours
+  (behind ``clkbuf_10_0__f``, a buffer with one load), and leaves 143 and
+  144 behind ``clkbuf_9_1__f``, whose net runs 47 um. The earliest port
+  registers stood 17.7 ps before the mean.
+- Slew. The two pins over the limit were the ends of two links from
+  slice 4 into the link stage that span 38 and 25 um but were routed over
+  294 and 317 um: up M7 to the channel above slice 5, along it and back
+  (192 um of M7 each), since the stage's channel had no free track along
+  it there. The repair buffers such a net for a straight route, and
+  detailed routing takes the same way round again.
+- Flat hold. 147 header inputs of the slices read under 12 ps of hold at
+  FF at the top (4.8 ps at worst, slice 5), where flat timing reads 7 ps
+  less; their setup slack is 129 ps or more.
+
+The repair of the routed top now (a) takes a leaf that clocks a port
+register over 28 ps after the mean one level up the tree, (b) after the
+rounds, gives each driver of a net still over the slew limit the
+strongest buffer of its threshold voltage and routes its wire anew, and
+(c) pads each slice input under 12 ps of hold at FF with a buffer in its
+driver's group. Rounds that gain nothing switch between a full round and
+one without the last steps of setup repair.
+
+Run t33 took the trims before the rounds. They moved leaves 143, 144 and
+145 up a level and took out ``clkbuf_10_0__f``, and the latest port
+register fell from +37.0 ps to +27.7 ps about the mean. But the rounds
+then went another way: the third round took setup from -59.4 ps to
+-400.6 ps and was undone, which ended the rounds with 16 slews; the
+mends made those drivers stronger (16 slews to none) but also padded the
+core clock pins of six slices, which the pad list had not left out, and
+hold at their header inputs fell to -8.8 ps (setup -35.6 ps, hold
+-10.2 ps). Run t34 left clock pins out and switched the kind of round
+after one that gained nothing: rounds 4 (plain), 5 (full) and 6 (plain)
+were all undone, and it ended at setup -35.5 ps, hold +4.8 ps, no slew
+over the limit and port registers from -17.5 to +28.1 ps about the mean,
+on the band's receivers of the stage's links (``g_receiver[4]``
+``.beat_data[7]`` of the descriptor merge, -35.5 ps).
+
+Run t35 keeps run t32's order, whose rounds reached -4.8 ps: the rounds
+come first, then the mends, then the trims, then up to two more rounds,
+each kept only if it gains.
+
+Run t35 reproduced t32's rounds exactly (-155.6, -58.3, -14.9 and -4.8 ps;
+rounds 5 and 6 gained nothing). The mends then made the drivers of the
+two detoured links BUFx12f (2 slews to none, setup still -4.8 ps), and
+the trims moved leaves 143, 144 and 145 up a level and took out
+``clkbuf_10_0__f`` (latest port register from +36.5 ps to +28.0 ps about
+the mean; hold at FF fell from +5.0 ps to +3.1 ps). Rounds 7 and 8
+reached -17.9 ps and were undone. The final report read setup -3.5 ps,
+on ``u_band.u_desc_merge.output_data[57]``, and -0.2 ps on the register
+slave's ``state[2]``. The whole sign-off begun on it (x8, stopped once
+its slack check had read -3.3 ps at that one endpoint) passed
+electrical with no pin over the limit.
+
+The final report now swaps the cells of each path under 3 ps of setup to
+SLVT, one path at a time, worst first, on sign-off's extraction, and
+takes back a swap that does not help its path or that takes hold under
+3 ps. No placement or wire changes. On t35 it took 7 cells to SLVT (two
+of the receivers' ``item_valid`` and two of the merge's ``mask`` flops,
+a read index flop and two hold buffers), and setup from -3.5 ps to
++3.1 ps, hold unchanged at +3.1 ps.
+
+The whole sign-off x9 ran on that layout:
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed, 238 s
+   PASS  slack        39 of 39 items passed, 242 s
+   PASS  gatesim      24 of 24 items passed, 507 s
+   PASS  routing      6 of 6 items passed, 618 s
+   PASS  power        5 of 5 items passed, 629 s
+   PASS  lvs          7 of 7 items passed, 918 s
+   PASS  mutants      2 of 2 items passed, 1485 s
+   PASS  drc          3 of 3 items passed, 2856 s
+   PASS  clocks       22 of 22 items passed, 3021 s
+   PASS  levels       1 of 1 items passed, 0 s
+   SIGNOFF OPEN sbfd_top (not signed off): 28 passed; open: ir, record;
+     not applicable: frozen, antenna, rebuilt, faults
+   figures: die_area_um2=2.0996e+05 power_mw=686.93 setup_slack_ns=0.003989
+     hold_slack_ns=0.003125
+
+It read setup +4.0 ps at SS, hold +3.1 ps at FF, a port skew of
+29.6 ps against 37.0 ps, clock pin slew 52.7 ps at TT, 686.93 mW, and the
+drop of the tool row unchanged (2.67% on VDD, 3.34% on VSS). The classes
+stand as follows, before (y2 on t32) and after (x9 on t35):
+
+================ ================================ ==============================
+Class            y2 (t32)                         x9 (t35)
+================ ================================ ==============================
+setup            +1.8                             +4.0
+hold             +7.6                             +3.1
+slew             2 pins, worst 354                met (317.7 worst, views)
+capacitance      met                              met
+clocks           port skew 37.3 against 37.0      port skew 29.6, pass
+drop             2.67% VDD, 3.34% VSS (tool row)  the same (tool row)
+the rest         crossings, lvs, routing, equiv   every other check passes
+================ ================================ ==============================
+
+The project's flat timing on t35 reads setup +3.7 ps and hold +4.0 ps at
+SS, and hold -1.8 ps at FF in both modes on slice 5's header inputs
+(``p5_hdr_in_seq[8]``). The pads for slice inputs did not fire: the
+repair's session times port paths from the reference register chosen
+when it sourced the constraints, before its clock balance, and read the
+header inputs' worst hold at 24.3 ps where the final report reads 4 to
+6 ps. Sourcing the constraints again after the balance is the next step.
+The drop item was tried again with sign-off 1.6d (y3 on t33, x9 on t35)
+and reads as before.
+
+
+The worst path of x9 at each corner in the functional mode, from its
+timing reports, in ps:
+
+====== ====== ======== ========================================================= ========================================
+Corner Check  Slack    From                                                      To
+====== ====== ======== ========================================================= ========================================
+SS     setup  +4.0     ``u_stage.slice_cfg_req_slice[1]``                        slice 7
+SS     hold   +23.2    ``p5_hdr_in_seq[8]``                                      slice 5
+FF     setup  +142.6   ``u_band.u_desc_merge.output_data[9]``                    ``desc_data[9]``
+FF     hold   +3.1     ``u_band.u_desc_merge.g_receiver[0]...beat_data[32]``     ``g_receiver[1]...beat_data[35]`` (scan)
+TT     setup  +108.1   ``desc_ready``                                            the descriptor merge's output clock gate
+TT     hold   +12.1    ``tod_time[9]``                                           ``u_band.u_tod_cross.hold[9]``
+====== ====== ======== ========================================================= ========================================

@@ -9,57 +9,57 @@ sessions, checks the replies and keeps their status. A band at the north edge
 merges the slices' probe descriptors and round-trip reports, holds the
 AXI4-Lite registers and brings the time of day into the core clock domain.
 
-![Routed top (run t32): the band at the north edge, the link stage in the channel above slice 4, and eight slices](doc/images/sbfd_top.png)
+![Routed top (run t35): the band at the north edge, the link stage in the channel above slice 4, and eight slices](doc/images/sbfd_top.png)
 
-Release 1.0 gives the figures below, those of the top built by commit 0302798 (run t32).
+Release 1.0 gives the figures below, those of the top built by commit 0e797e3 (run t35).
 
 **Status: the slice is signed off; the top is not.** The slice passes its
-whole sign-off and its release run (SIGNOFF PASS, runs w7 and w8). The top
-now carries the link stage at mid-height and is routed with no router
-violation. Its last whole sign-off (x7, on run t28) passed DRC, LVS,
-levels, equivalence, the RTL comparison, gate-level runs, bench, coverage
-and mutants. On the layout of release 1.0 (run t32) sign-off passes setup
-(+1.8 ps), hold (+7.6 ps), crossings, LVS, routing and equivalence (run
-y2), but reads 2 pins over the 320 ps slew limit, at 354 and 349 ps, and
-a core clock port skew of 37.3 ps against 37.0 ps at 3 port registers. Its
+whole sign-off and its release run (SIGNOFF PASS, runs w7 and w8, and again
+on a new machine, w9 and w10). The top carries the link stage at mid-height
+and is routed with no router violation. Its whole sign-off on the layout
+of release 1.0 (x9, run t35) passes setup, hold, slew, the clocks' port
+skew, DRC, LVS, levels, equivalence, the RTL comparison, gate-level runs,
+bench, coverage and mutants (SIGNOFF OPEN: 28 checks pass; open: ir,
+record), with setup +4.0 ps, hold +3.1 ps and port skew 29.6 ps. Its
 drop item stays open as a `tool:` row: sign-off's drop analysis takes each
 slice's current in at one node at its centre, and the project's own drop
-check stands in for it. The project's flat timing reads hold -1.7 ps at FF
-inside slice 5 on header inputs (t32). No whole sign-off has run on t32, so the
-top has no recorded run and no release run. The open items stand in
-`signoff/pending` with their figures, and the runs in `runs/`.
+check stands in for it (1.19% VDD, 1.25% VSS against 2.4%). With that item
+open the top has no recorded run and no release run. The project's flat
+timing reads hold -1.8 ps at FF inside slice 5 on header inputs (t35); every
+other own check passes. The open items stand in `signoff/pending` with their
+figures, and the runs in `runs/`.
 
 ## Targets and results
 
 The targets are the specification's. The slice's figures are from its
-whole sign-off w7 and release run w8 (commit fb3bea0). The top's are from
-run t32 (commit 0302798, the flow of release 1.0 built from RTL at eight
-threads) and sign-off run y2 on it, with the whole sign-off run x7 on run
-t28 (commit dfe467d), whose layout t32 repairs further, where a check was
-not repeated. The testbench figures come from sign-off's testbench runs
-and the gate-level workload on the top's final netlist.
+whole sign-off w7 and release run w8 (commit fb3bea0), repeated as w9 and
+w10. The top's are from run t35 (commit 0e797e3, built from RTL at eight
+threads) and its whole sign-off x9, with the hand-off views of run t35 and
+the project's own checks on it. The testbench figures come from sign-off's
+testbench runs and the gate-level workload on the top's final netlist.
 
-| Target                         | Specification                     | Slice (w7, w8)         | Top (t32, y2)                        |
+| Target                         | Specification                     | Slice (w7, w8)         | Top (t35, x9)                         |
 |--------------------------------|-----------------------------------|------------------------|---------------------------------------|
-| Clock, setup at SS with 5% OCV | 740.7 ps, slack at least 0        | +33.3 ps               | +1.8 ps (y2), flow -0.2 ps                                |
-| Hold at SS and FF              | slack at least 0                  | +7.7 ps (FF)           | +7.6 ps (y1, FF), flow +4.8 ps                                 |
+| Clock, setup at SS with 5% OCV | 740.7 ps, slack at least 0        | +33.3 ps               | +4.0 ps (x9), flow +3.1 ps              |
+| Hold at SS and FF              | slack at least 0                  | +7.7 ps (FF)           | +3.1 ps (x9, FF), flow +3.1 ps         |
 | Uncertainty                    | 22 ps setup, 8 ps hold            | in the SDC             | in the SDC                            |
 | Port budgets                   | 300, 300, 370, 800 and 1,400 ps   | 330 ps header, derived | as locked, at mean arrival            |
+| Clock port skew                | 5% of the period (37.0 ps)        | met                    | 29.6 ps (x9)                          |
 | Header latency                 | exactly 10 cycles                 | 10 to 10 (testbench)   | 10 to 10 (RTL and gate level)         |
 | Headers per 1,000 cycles       | at least 1,000                    | 1,000 (testbench)      | 1,000 (RTL and gate level)            |
 | Sweep pass                     | at most 2,048 cycles              | 896 (testbench)        | 896 (RTL and gate level)              |
-| Slew                           | at most 320 ps                    | met                    | 2 pins over, 354 ps worst (y2)                                 |
-| Vt mix                         | SLVT at most 35%                  | 3.6%                   | 11.6% (t32)                                   |
+| Slew                           | at most 320 ps                    | met                    | met (x9), 317.7 ps worst (views, t35) |
+| Vt mix                         | SLVT at most 35%                  | 3.6%                   | 11.6% (t35)                           |
 | Utilization                    | 62% a slice                       | 62.04%                 | band 60.7% (t28)                      |
 | Channels                       | at most 12 um                     | n/a                    | 8.07 um, the stage in the one above slice 4 |
 | Outline                        | about 3.5:1                       | 235.0 x 93.69 um       | 247.1 x 849.7 um, 3.44:1              |
 | Die area goal                  | slice 21,790 to 22,250 um2, top at most 211,500 um2 | 22,017 um2 | 209,960 um2              |
 | Layers                         | slice M1-M6, top M7, power M8-M9  | M1-M6, supply pins M6  | M1-M7, grid M8-M9                     |
-| Static IR drop                 | 3% a rail: 0.6% slice, 2.4% top   | 0.26%                  | own check 1.19% VDD, 1.25% VSS (t32); sign-off 2.67%, 3.34% (tool row)                                   |
-| Withdrawn SRAM shape           | none in any netlist or layout     | none                   | none                                  |
+| Static IR drop                 | 3% a rail: 0.6% slice, 2.4% top   | 0.26%                  | own check 1.19% VDD, 1.25% VSS (t35); sign-off 2.67%, 3.34% (tool row, x9) |
+| Withdrawn SRAM shape           | none in any netlist or layout     | none                   | none (t35)                            |
 | Cells                          | about 38,000 a slice, 28,000 band | 36,537 synthesized     | 21,253 synthesized, band and link stage (x7) |
-| Router violations              | none                              | 0                      | 0                                     |
-| DRC and LVS                    | clean                             | pass (w7, w8)          | DRC pass (x7, t28), LVS pass (y2)                                  |
+| Router violations              | none                              | 0                      | 0 (x9)                                |
+| DRC and LVS                    | clean                             | pass (w7, w8)          | DRC pass (x9), LVS pass (x9)          |
 
 The link stage registers every wire between the band and slices 4 to 7 in
 the channel on the north edge of slice 4, so that each half of the reach
@@ -68,7 +68,10 @@ slices 0 to 3, so every slice sees them with the same latency
 (specification, link stage). The runs that placed it, and the repair of
 the routed top that now reads sign-off's own extraction, are recorded in
 `runs/` (Top runs with link stage, Top sign-off burn-down, Timing
-correlation).
+correlation). The specification's aim of 100 ps of setup slack on each
+half of the reach is met only from the slices into the stage (+148.3 ps
+on t35); band to stage reads +70.6 ps, stage to band +16.9 ps and stage to
+slices +3.9 ps (Top sign-off burn-down, section 7).
 
 ## Layout of the repository
 
