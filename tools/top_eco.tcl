@@ -42,11 +42,22 @@ proc eco_extract {} {
 
 # The SDC's port budgets ask for clock arrivals, so it is sourced on the
 # extracted wires, and the file is read again after it, as sign-off does.
+# Each port budget counts from the register nearest the clock's mean
+# arrival, chosen as the file is sourced, so it is sourced again whenever
+# the tree changes. Sourced only before the balance, run t35's budgets
+# counted from a register that the balance and the trims then moved: the
+# header inputs into the slices read 24.3 ps of hold at FF at the mends,
+# 4.7 ps in the final report, which kept that register, and 12.9 ps with
+# the file sourced on the final layout, which chooses another.
+proc eco_constrain {} {
+  set ::clock_tree_built 1
+  source $::env(TOP_SDC)
+  set_propagated_clock [all_clocks]
+  eco_read
+}
+
 eco_extract
-set ::clock_tree_built 1
-source $::env(TOP_SDC)
-set_propagated_clock [all_clocks]
-eco_read
+eco_constrain
 
 # Sign-off's timer checks slew on nets that the case analysis holds, such
 # as the inverted test_mode across the band (330 ps in run x5), where the
@@ -87,6 +98,7 @@ proc eco_settle {} {
 }
 
 cb_balance eco_settle eco
+eco_constrain
 report_clock_skew
 eco_report balanced
 
@@ -409,6 +421,7 @@ if {[eco_mend]} {
 # where run t32's rounds had reached -4.8 ps. On t32 the registers of the
 # leaves that they move had 35 ps or more of setup slack at their inputs.
 cb_port_skew eco_settle [eco_port_registers] $::env(TOP_ECO_PORT_SKEW)
+eco_constrain
 eco_report "port skew"
 
 # The mends and trims move setup and hold again, so up to two more rounds

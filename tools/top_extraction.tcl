@@ -33,12 +33,23 @@ if {[info commands ::top_router_read_spef] eq ""} {
 # Threshold voltage swaps on the last setup misses
 # ============================================================================
 # Timed on sign-off's extraction of the layout as loaded, before the
-# report writes the final database, DEF and netlist.
+# report writes the final database, DEF and netlist. The constraints are
+# sourced on the extracted wires, and the file read again after them, as
+# sign-off does, so that the port budgets count from the register nearest
+# the mean arrival of the final layout, and not from the one that the
+# repair stage chose before its clock balance (run t35).
 source $::env(TOP_FLOW)/final_swap.tcl
 set_propagated_clock [all_clocks]
 write_def $::env(RESULTS_DIR)/6_swap.def
 top_signoff_extract $::env(RESULTS_DIR)/6_swap.def $::env(RESULTS_DIR)/6_swap.spef
-foreach corner $::env(CORNERS) {
-  ::top_router_read_spef -corner $corner $::env(RESULTS_DIR)/6_swap.spef
+proc top_swap_read {} {
+  foreach corner $::env(CORNERS) {
+    ::top_router_read_spef -corner $corner $::env(RESULTS_DIR)/6_swap.spef
+  }
 }
+top_swap_read
+set ::clock_tree_built 1
+source $::env(TOP_SDC)
+set_propagated_clock [all_clocks]
+top_swap_read
 swap_setup_misses
