@@ -139,9 +139,15 @@ export TOP_ECO_TRUNK_SLEW       = 300
 # 1 ps more than the router's timer on run t32 (runs y2 and t32).
 export TOP_ECO_PORT_SKEW        = 28
 # Slice inputs under this hold slack at FF get a buffer in front of their
-# pin, where their setup slack exceeds TOP_ECO_SLICE_HOLD_SETUP: flat
-# timing read the header inputs 7 ps worse than the slice's view did.
-export TOP_ECO_SLICE_HOLD_MARGIN = 12
+# pin, where their setup slack exceeds TOP_ECO_SLICE_HOLD_SETUP. Flat
+# timing reads the header inputs into slice 5 about 15 ps below the top's
+# own reading with the slices' views on run t35 (-1.8 ps flat against
+# +12.9 ps with the constraints sourced on the final layout): the slice's
+# own wires and tree count some 5 ps, and the rest is the port budgets'
+# reference register, which flat timing chooses among the slices'
+# registers too. At 20 ps, the 10 inputs of t35 that read under it are
+# padded.
+export TOP_ECO_SLICE_HOLD_MARGIN = 20
 export TOP_ECO_SLICE_HOLD_SETUP  = 60
 export TOP_HOLD_BUFFER          = BUFx2_ASAP7_75t_R
 # The drive that a detoured link's driver is given, in the driver's own
