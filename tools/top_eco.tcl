@@ -43,12 +43,16 @@ proc eco_extract {} {
 # The SDC's port budgets ask for clock arrivals, so it is sourced on the
 # extracted wires, and the file is read again after it, as sign-off does.
 # Each port budget counts from the register nearest the clock's mean
-# arrival, chosen as the file is sourced, so it is sourced again whenever
-# the tree changes. Sourced only before the balance, run t35's budgets
-# counted from a register that the balance and the trims then moved: the
-# header inputs into the slices read 24.3 ps of hold at FF at the mends,
-# 4.7 ps in the final report, which kept that register, and 12.9 ps with
-# the file sourced on the final layout, which chooses another.
+# arrival, chosen as the file is sourced. Sourced only here, before the
+# balance, run t35's budgets counted from a register that the balance and
+# the trims then moved: the header inputs into the slices read 24.3 ps of
+# hold at FF at the mends, 4.7 ps in the final report, which kept that
+# register, and 12.9 ps with the file sourced on the final layout, as
+# sign-off sources it, which chooses another. The file is therefore
+# sourced again before the mends and after the trims. The rounds keep the
+# budgets sourced here: sourced again after the balance, run t36's first
+# full round took setup from -96.6 ps to -232.7 ps, both first rounds were
+# undone, and the rounds ended at -96 ps.
 proc eco_constrain {} {
   set ::clock_tree_built 1
   source $::env(TOP_SDC)
@@ -98,7 +102,6 @@ proc eco_settle {} {
 }
 
 cb_balance eco_settle eco
-eco_constrain
 report_clock_skew
 eco_report balanced
 
@@ -396,6 +399,8 @@ proc eco_slice_hold {} {
   return $worst
 }
 
+eco_constrain
+eco_report "constraints sourced again"
 set before [eco_misses]
 puts [format "ECO slice inputs: worst hold %.1f ps" [eco_slice_hold]]
 begin_trial
