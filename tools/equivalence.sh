@@ -138,6 +138,16 @@ EOF
 
 unknowns=$(grep -E '^(x|undriven|full_case|parallel_case) ' in/findings.txt)
 
+# The stages of the top instantiate the slices, which the stage files do
+# not define, so the checker read none of them ("sbfd_slice is defined
+# nowhere") and searched without the register ladder. Each stage file gets
+# the black boxes' ports that the reference was written with.
+if [ -s in/reference.v.boxes ]; then
+  for stage in in/stages/*.v; do
+    cat in/reference.v.boxes >>"$stage" || fail "cannot add the black boxes to $stage"
+  done
+fi
+
 # ============================================================================
 # Job
 # ============================================================================
@@ -177,11 +187,16 @@ prove() {
 # Proof
 # ============================================================================
 # An unknown value of the reference must first match whatever it holds.
-# Where the findings name unknown values and that fails, each may take any
-# value that serves, as the reference's notes ask.
+# Where the findings name unknown values and that fails or ends without an
+# answer, each may take any value that serves, as the reference's notes
+# ask. The top's receivers of slices 4 to 7 hold five items, so their read
+# index can pass the end of the array in a state that no reset reaches,
+# where the reference reads x: under golden_x free no relation between the
+# registers was found (no answer after 810 to 914 s), with or without the
+# reset named.
 golden_x=free
 prove free
-if [ $status -eq 1 ] && [ -n "$unknowns" ]; then
+if [ $status -ne 0 ] && [ -n "$unknowns" ]; then
   echo "the reference's findings name unknown values:"
   sed 's/^/  /' <<<"$unknowns"
   golden_x=dont_care
