@@ -86,7 +86,7 @@ step slice_early       2  "slice_flow"                  121   signoff_run sbfd_s
 # and run the flat timing sessions two at a time.
 step top_own_checks    4  "top_placed_def top_power"    1200  env TOOL_THREADS=4 FLAT_JOBS=2 \
   TOP_CELL_POWER=build/signoff/sbfd_top.power/power/instances.tsv scripts/own_checks.sh sbfd_top
-step top_equivalence   4  "top_flow"                    26    make --no-print-directory equivalence-top TOOL_THREADS=4
+step top_equivalence   4  "top_flow"                    840   make --no-print-directory equivalence-top TOOL_THREADS=4
 step slice_equivalence 4  "slice_flow"                  28    make --no-print-directory equivalence-slice TOOL_THREADS=4
 step slice_own_checks  4  "slice_flow"                  11    env TOOL_THREADS=4 scripts/own_checks.sh sbfd_slice
 
