@@ -14,12 +14,12 @@ the band, the link stage and eight placed copies of the hardened slice
 ``sbfd_slice``. The slice's own views are handed off as well, for timing
 across both levels. Every figure below names the run that gave it, as the
 table of runs names it. The top's layout figures are those of run t32,
-whose floorplan, pins, grid and scan chains run t35 keeps, its sign-off
-figures those of run y2 on that layout where no later run is named, and
-the slice's those of its release runs w7 and w8. Release 1.0 is run t35:
-its repair of the routed top changes only buffers, threshold voltages and
-the band's clock leaves, and its timing, slew and drop figures are those
-of its hand-off views and of sign-off run x9.
+whose floorplan, pins, grid and scan chains runs t35 and t37 keep, its
+sign-off figures those of run y2 on that layout where no later run is
+named, and the slice's those of its release runs w7 and w8. Release 1.0 is
+run t37: its repair of the routed top changes only buffers, threshold
+voltages and the band's clock leaves, and its timing, slew and drop
+figures are those of its hand-off views and of sign-off run x10.
 
 1.1 Link stage
 --------------
@@ -279,7 +279,7 @@ Chain Registers                                                            Lengt
 Each slice holds four chains of 2,988, 2,988, 2,988 and 2,986 flops (run
 w7). Six flops, the first stages of the synchronizers, are on no chain. The
 shift of a pattern through all six chains at once passed on the final
-netlists of run t32.
+netlists of runs t32 and t37.
 
 7 Keep-outs and routing blockages
 =================================
@@ -343,14 +343,15 @@ table.
 ================================ =================================================== ==========
 Item                             Figure                                              Run
 ================================ =================================================== ==========
-top drop in sign-off             sign-off's analysis draws each slice's current at   x9
+top drop in sign-off             sign-off's analysis draws each slice's current at   x10
                                  one node and reads 2.67% on VDD and 3.34% on VSS,
                                  where the project's grid solution reads 1.193%
-                                 and 1.250% on run t35 (section 3.3)
-flat timing across the levels    hold -1.8 ps at FF in both modes from               t35
-                                 ``p5_hdr_in_seq[8]`` into slice 5's first header
-                                 stage, which sign-off times by the slice's views
-                                 and finds met, and setup +3.7 ps at SS
+                                 and 1.250% on run t37 (section 3.3)
 sign-off record                  the top has no recorded sign-off run, since the     n/a
                                  drop item stays open
+margin of the link stage         the specification's aim of 100 ps of setup slack    t37
+                                 on each half of the reach is met only from the
+                                 slices into the stage (+148.3 ps); band to stage
+                                 +70.6 ps, stage to band +16.8 ps, stage to
+                                 slices +3.6 ps, at SS
 ================================ =================================================== ==========

@@ -70,4 +70,11 @@ t35 top   t32 rounds, mends, trims    final report   -3.5   -3.8     +3.1 12,301
 x8  top   t35 before swaps, stopped   sign-off       -3.3   -3.3     n/a  n/a      0      n/a      Top sign-off burn-down
 t35 top   then Vt swaps, 7 cells      GDS            +3.1   0        +3.1 12,301   0      n/a      Top sign-off burn-down
 x9  top   run t35, whole              sign-off       +4.0   0        +3.1 n/a      0      n/a      Top sign-off burn-down
+t36 top   sourced again at balance    ECO, stopped   -96.0  n/a      +5.0 12,301   0      n/a      Top sign-off burn-down
+t37 top   sourced again at mends      GDS            +3.1   0        +7.5 12,301   0      n/a      Top sign-off burn-down
+e1  top   t35 netlist, golden x free  equivalence    n/a    n/a      n/a  n/a      n/a    n/a      Top sign-off burn-down
+e2  top   t35, x free, reset named    equivalence    n/a    n/a      n/a  n/a      n/a    n/a      Top sign-off burn-down
+e3  top   t35, golden x don't care    equivalence    n/a    n/a      n/a  n/a      n/a    n/a      Top sign-off burn-down
+f1  top   run t37, flat, 4 sessions   flat timing    +3.3   n/a      +4.3 n/a      n/a    n/a      Top sign-off burn-down
+x10 top   run t37, whole              sign-off       +3.6   0        +7.6 n/a      0      n/a      Top sign-off burn-down
 === ===== =========================== ============== ====== ======== ==== ======== ====== ======== =========================

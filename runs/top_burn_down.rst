@@ -275,3 +275,170 @@ FF     hold   +3.1     ``u_band.u_desc_merge.g_receiver[0]...beat_data[32]``    
 TT     setup  +108.1   ``desc_ready``                                            the descriptor merge's output clock gate
 TT     hold   +12.1    ``tod_time[9]``                                           ``u_band.u_tod_cross.hold[9]``
 ====== ====== ======== ========================================================= ========================================
+
+9 Runs t36 and t37: the port budgets' reference register
+=========================================================
+
+The port budgets of the constraints count from the register nearest the
+clock's mean arrival, which the constraints choose as they are sourced.
+Timed again on run t35's final database, with sign-off's extraction at SS
+and FF in one session:
+
+========================================= ======================================= ===========================
+Constraints                               Reference register                      Worst hold into a slice, FF
+========================================= ======================================= ===========================
+as the final report wrote them            ``u_band.u_desc_merge.output_data[37]`` 4.7 ps
+sourced again on the final layout         another register                        12.9 ps
+sourced a third time in the same session  the same                                12.9 ps
+========================================= ======================================= ===========================
+
+The worst pin is ``g_slice[5].u_slice/hdr_in_your_disc[7]`` in each row.
+
+The repair stage had sourced them once, before its clock balance, and the
+final report kept the register that it chose then, which the balance and
+the trims had moved: at the mends the header inputs read 24.3 ps, in the
+final report 4.7 ps. Sourced afresh on the final layout, as sign-off
+sources them (sign-off one corner a session, this session both), they
+read 12.9 ps there. Flat timing reads the same inputs at -1.8 ps (t35,
+``p5_hdr_in_src_addr[87]``): it chooses the reference among the slices'
+registers too (a status register of slice 1, whose clock arrives at
+343.4 ps, early, at FF), and the rest is the slices' own wires and tree,
+timed flat. Sourcing the constraints a second and a third time in one
+session gave the same figures as sourcing them once on the same layout,
+so the repair stage and the final report can source them again.
+
+Changes: the final report sources the constraints on its extraction before
+the threshold voltage swaps; the repair stage sources them again before
+the mends and after the trims; slice inputs are padded under 20 ps of hold
+at FF, where they were padded under 12 ps (10 pins of t35's final layout
+read under 20 ps with the constraints sourced afresh; at the mends, before
+the trims and the last rounds, more read under it).
+
+Run t36 (from RTL) also sourced them again right after the balance. Its
+first full round took setup from -96.6 ps to -232.7 ps (t35's: to
+-155.6 ps) and was undone, the plain round after it was undone too, and
+the rounds ended at -96.0 ps; it was stopped in its third round. The
+routed database was the same as t35's (same checksum of ``5_2_route``).
+
+Run t37 (the repair stage again on t36's routed database) keeps the
+rounds on the budgets sourced before the balance, and reproduced t35's
+rounds exactly (-155.6, -58.3, -14.9, -4.8 ps). With the constraints
+sourced again the layout read setup -3.5 ps, hold +7.5 ps, slice inputs
+12.9 ps at worst; the mends made the two detoured links' drivers BUFx12f
+and padded 144 slice inputs (worst slice input hold 20.0 ps after them);
+the trims took the port registers to -17.6 to +26.3 ps about the mean
+(hold +4.8 ps); round 7 (full) reached setup +0.5 ps, hold +7.5 ps, no pin
+over the slew limit, and the rounds ended. The final report swapped three
+cells to SLVT (setup +3.1 ps, hold +7.5 ps). The stage took 53 minutes at
+8 threads.
+
+Flat timing on t37 (the project's own check, one corner a session):
+
+====== ====== ========= ========
+Mode   Corner Setup     Hold
+====== ====== ========= ========
+func   SS     +3.3 ps   +4.3 ps
+func   FF     +129.6 ps +5.2 ps
+shift  SS     +531.7 ps +4.3 ps
+shift  FF     +643.5 ps +5.2 ps
+====== ====== ========= ========
+
+It passes in both modes at both corners, where t35 read -1.8 ps at FF.
+
+10 Equivalence of the top after the link stage
+==============================================
+
+The project's own equivalence check of the top (synthesis's reference of
+the RTL against the final netlist, slices as black boxes) failed the last
+landing's CI: no answer after 810 s. Runs on t35's final netlist, at four
+threads:
+
+==== ======================================== ======== ===============================================
+Run  Job                                      Time     Verdict
+==== ======================================== ======== ===============================================
+e1   ``golden_x: free`` (as in CI)            808 s    no answer: no relation between the registers
+     the same on the synthesis netlist        914 s    the same
+e2   ``golden_x: free``, resets named, held   2,453 s  no answer: the search used up its share
+     for 16 cycles
+e3   ``golden_x: dont_care``                  12 s     equivalent, certificate accepted
+==== ======================================== ======== ===============================================
+
+The reference's findings name ``x Index``: the band's receivers of slices
+4 to 7 hold five items, and their read index can pass the end of the
+array in a state that no reset reaches, where the reference reads x and
+the netlist some value. With ``golden_x: free`` the netlist would have to
+match whatever that x holds. The check now runs the second proof, with
+``golden_x: dont_care``, where the first fails or ends without an answer
+and the findings name unknown values, as it already did where the first
+found a difference. The stage files of the top also get the slice's
+black-box ports: the checker had read none of them ("sbfd_slice is defined
+nowhere") and left the register ladder out. With the ladder read, e1's job
+still ended without an answer after 810 s, and with ``mode: settled``
+after 846 s, where the checker named the golden's unknown values as the
+likely cause. The reset-named job of e2 also had the ladder read.
+
+11 Whole sign-off x10 on run t37
+================================
+
+The whole sign-off x10 ran on t37's final layout (sign-off 1.6d, -j 12,
+about 59 minutes):
+
+.. code-block:: text
+
+   PASS  equiv        6 of 6 items passed, 150 s
+   PASS  electrical   13 of 13 items passed, 262 s
+   PASS  slack        39 of 39 items passed, 273 s
+   PASS  gatesim      24 of 24 items passed, 553 s
+   PASS  power        5 of 5 items passed, 722 s
+   OPEN  ir           0 of 2 items passed, 1008 s
+   PASS  lvs          7 of 7 items passed, 1085 s
+   PASS  mutants      2 of 2 items passed, 1795 s
+   PASS  drc          3 of 3 items passed, 3236 s
+   PASS  clocks       22 of 22 items passed, 3508 s
+   OPEN  record       0 of 1 items passed, 0 s
+   SIGNOFF OPEN sbfd_top (not signed off): 28 passed; open: ir, record;
+     not applicable: frozen, antenna, rebuilt, faults
+   figures: die_area_um2=2.0996e+05 power_mw=686.99 setup_slack_ns=0.003641
+     hold_slack_ns=0.007581
+
+The classes stand as follows, before (x9 on t35) and after (x10 on t37):
+
+================ ================================ ================================
+Class            x9 (t35)                         x10 (t37)
+================ ================================ ================================
+setup            +4.0                             +3.6, ``u_stage.slice_cfg_req_slice[1]``
+                                                  to slice 7
+hold             +3.1                             +7.6 at FF, ``tod_time[9]``
+slew             met (317.7 worst)                met (317.2 worst, SS)
+capacitance      met                              met
+clocks           port skew 29.6, pass             port skew 29.6 (FF), pass;
+                                                  clock slew 52.7 at TT
+drop             2.67% VDD, 3.34% VSS (tool row)  the same (tool row)
+flat timing      hold -1.8 at FF (own check)      met: setup +3.3, hold +4.3
+                                                  (own check, f1)
+equivalence      no answer in CI (own check)      equivalent (own check; sign-off's
+                                                  equiv passes in both)
+the rest         every other check passes         every other check passes
+================ ================================ ================================
+
+The worst hold into a slice at sign-off is +24.6 ps at SS
+(``p4_hdr_in_stamp[31]``), against +12.9 ps on t35's final layout read
+with the constraints sourced afresh at FF. The pads went only on inputs
+with over 60 ps of setup slack, and the top's worst setup path stays on the
+stage's request bus to slice 7.
+
+The two halves of the reach on t37, register to register at SS on
+sign-off's extraction, against the specification's aim of 100 ps: band to
+stage +70.6 ps, stage to band +16.8 ps, slices to stage +148.3 ps, stage
+to slices +3.6 ps (t35: +70.6, +16.9, +148.3 and +3.9 ps). Only the
+slices into the stage meet the aim.
+
+Run t37 was built in a folder outside the build folder and then moved
+into it. The stage sums name their inputs by path, so ``make views`` on
+the moved folder began to build the top again from synthesis, at the
+default of four threads; it was stopped in its repair stage, and t37 was
+built again in place from t35's folder at eight threads: its final DEF
+and netlist came out byte for byte as before, so x10 stands for it. The
+flows now run each level's stages at the thread count of its recorded
+runs (four for the slice, eight for the top), whatever ``TOOL_THREADS``
+says.
