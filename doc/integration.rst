@@ -300,7 +300,7 @@ Liberty views are written one corner to a session, from the mode's
 constraints without ``set_driving_cell``, so that each view holds only its
 own corner's delays and no port driver. The timing reports time each mode
 at SS and FF, one corner a session. The views of run t32 and their sizes
-are recorded in Hand-off views of runs t32 and t35.
+are recorded in Hand-off views of runs t32, t35 and t37.
 
 ======================== ===========================================================
 File                     Contents

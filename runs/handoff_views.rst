@@ -1,10 +1,10 @@
 .. ===========================================================================
-.. handoff_views.rst : hand-off views of runs t32 and t35
+.. handoff_views.rst : hand-off views of runs t32, t35 and t37
 .. ===========================================================================
 
-==================================
-Hand-off views of runs t32 and t35
-==================================
+=========================================
+Hand-off views of runs t32, t35 and t37
+=========================================
 
 The hand-off views and reports of both levels were written with ``make
 views`` from the worktree on commit 0302798, on the final layout of run
@@ -256,3 +256,37 @@ The top's drop, with each slice at 82.52 mW spread over its supply pins:
    ir_grid: VDD: 26451 nodes, 981.2 mA, solved in 323 steps; worst 8.35 mV (1.193%) on M5 at (6.11, 405.81) um
    ir_grid: VSS: 26578 nodes, 981.2 mA, solved in 416 steps; worst 8.75 mV (1.250%) on M5 at (5.92, 406.08) um
    ir_grid: PASS, worst drop 1.250% within the limit of 2.4%
+
+6 Views of run t37, from a clean checkout
+=========================================
+
+The views and reports were built once as a new user builds them: a fresh
+clone of commit d199d59, with its ``build/`` a link to an empty folder and
+nothing else prepared, and one command:
+
+.. code-block:: text
+
+   make views TOP_CELL_POWER=<x10's power/instances.tsv>
+
+The top's drop report needs sign-off's power report of the top, which
+``make signoff`` writes first; here x10's report on the same layout was
+given, since no sign-off ran in the clone. The command built the slice and
+the top from RTL to GDS, ECO and final stages included, at four and eight
+threads, and wrote both levels' views: 4,399 s (73 minutes), run at the
+lowest priority beside other runs. The slice's final DEF, netlist and
+timing views and the top's final DEF and netlist came out byte for byte
+as those of runs w7 and t37. The top's summary lines, in ps:
+
+===== ===== ======= ========== ======== ========= ========
+Level Mode  Corner  Setup WNS  TNS      Hold WNS  Hold TNS
+===== ===== ======= ========== ======== ========= ========
+top   func  SS      +3.1       0        +23.6     0
+top   func  FF      +120.8     0        +7.5      0
+top   shift SS      +531.7     0        +23.6     0
+top   shift FF      +643.5     0        +7.5      0
+top   func  TT      +87.3      0        +11.9     0
+===== ===== ======= ========== ======== ========= ========
+
+The drop report reads 1.193% on VDD and 1.250% on VSS at M5 near
+(6.1, 405.8) um, against 2.4%, with each slice's M6 pins at 1.04 to
+1.25 mV. The views were not read back by a chip-level flow.

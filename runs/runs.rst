@@ -77,4 +77,5 @@ e2  top   t35, x free, reset named    equivalence    n/a    n/a      n/a  n/a   
 e3  top   t35, golden x don't care    equivalence    n/a    n/a      n/a  n/a      n/a    n/a      Top sign-off burn-down
 f1  top   run t37, flat, 4 sessions   flat timing    +3.3   n/a      +4.3 n/a      n/a    n/a      Top sign-off burn-down
 x10 top   run t37, whole              sign-off       +3.6   0        +7.6 n/a      0      n/a      Top sign-off burn-down
+v2  both  views of t37, fresh clone   hand-off views +3.1   0        +7.5 n/a      n/a    n/a      Hand-off views of runs t32, t35 and t37
 === ===== =========================== ============== ====== ======== ==== ======== ====== ======== =========================

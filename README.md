@@ -117,4 +117,8 @@ The slice's flow stages run at four threads and the top's at eight
 (`SLICE_THREADS`, `TOP_THREADS`), the counts of their recorded runs, since
 the router's results follow its thread count; the other steps take
 `TOOL_THREADS` (four by default). Build output goes to `build/`, which may
-be a link to a scratch disk.
+be a link to a scratch disk. From a clean checkout, `make views` built
+both levels to GDS and wrote their views in 73 minutes, with the same
+final layouts as the recorded runs (run v2, Hand-off views of runs t32,
+t35 and t37); the top's drop report needs the power report of the top's
+sign-off, which `make signoff` writes first.
