@@ -72,9 +72,9 @@ t35 top   then Vt swaps, 7 cells      GDS            +3.1   0        +3.1 12,301
 x9  top   run t35, whole              sign-off       +4.0   0        +3.1 n/a      0      n/a      Top sign-off burn-down
 t36 top   sourced again at balance    ECO, stopped   -96.0  n/a      +5.0 12,301   0      n/a      Top sign-off burn-down
 t37 top   sourced again at mends      GDS            +3.1   0        +7.5 12,301   0      n/a      Top sign-off burn-down
-e1  top   t35 netlist, golden x free  equivalence    n/a    n/a      n/a  n/a      n/a    n/a      Top sign-off burn-down
-e2  top   t35, x free, reset named    equivalence    n/a    n/a      n/a  n/a      n/a    n/a      Top sign-off burn-down
-e3  top   t35, golden x don't care    equivalence    n/a    n/a      n/a  n/a      n/a    n/a      Top sign-off burn-down
+e1  top   t35, unknowns matched       equivalence    n/a    n/a      n/a  n/a      n/a    n/a      Top sign-off burn-down
+e2  top   t35, as e1 after the resets equivalence    n/a    n/a      n/a  n/a      n/a    n/a      Top sign-off burn-down
+e3  top   t35, unknowns free          equivalence    n/a    n/a      n/a  n/a      n/a    n/a      Top sign-off burn-down
 f1  top   run t37, flat, 4 sessions   flat timing    +3.3   n/a      +4.3 n/a      n/a    n/a      Top sign-off burn-down
 x10 top   run t37, whole              sign-off       +3.6   0        +7.6 n/a      0      n/a      Top sign-off burn-down
 v2  both  views of t37, fresh clone   hand-off views +3.1   0        +7.5 n/a      n/a    n/a      Hand-off views of runs t32, t35 and t37

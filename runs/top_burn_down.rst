@@ -349,33 +349,32 @@ It passes in both modes at both corners, where t35 read -1.8 ps at FF.
 ==============================================
 
 The project's own equivalence check of the top (synthesis's reference of
-the RTL against the final netlist, slices as black boxes) failed the last
-landing's CI: no answer after 810 s. Runs on t35's final netlist, at four
-threads:
+the RTL against the final netlist, the slices as black boxes) failed the
+last landing's CI: no answer after 810 s. Runs on t35's final netlist, at
+four threads:
 
-==== ======================================== ======== ===============================================
-Run  Job                                      Time     Verdict
-==== ======================================== ======== ===============================================
-e1   ``golden_x: free`` (as in CI)            808 s    no answer: no relation between the registers
-     the same on the synthesis netlist        914 s    the same
-e2   ``golden_x: free``, resets named, held   2,453 s  no answer: the search used up its share
-     for 16 cycles
-e3   ``golden_x: dont_care``                  12 s     equivalent, certificate accepted
-==== ======================================== ======== ===============================================
+==== ================================================ ======== ===========================
+Run  Claim                                            Time     Verdict
+==== ================================================ ======== ===========================
+e1   every unknown value of the reference matched     808 s    no answer
+     the same, on the synthesis netlist               914 s    no answer
+e2   the same, after the three resets held for        2,453 s  no answer
+     16 cycles
+e3   an unknown value of the reference may take any   12 s     equivalent, certificate
+     value                                                     accepted
+==== ================================================ ======== ===========================
 
-The reference's findings name ``x Index``: the band's receivers of slices
-4 to 7 hold five items, and their read index can pass the end of the
-array in a state that no reset reaches, where the reference reads x and
-the netlist some value. With ``golden_x: free`` the netlist would have to
-match whatever that x holds. The check now runs the second proof, with
-``golden_x: dont_care``, where the first fails or ends without an answer
-and the findings name unknown values, as it already did where the first
-found a difference. The stage files of the top also get the slice's
-black-box ports: the checker had read none of them ("sbfd_slice is defined
-nowhere") and left the register ladder out. With the ladder read, e1's job
-still ended without an answer after 810 s, and with ``mode: settled``
-after 846 s, where the checker named the golden's unknown values as the
-likely cause. The reset-named job of e2 also had the ladder read.
+The reference's findings name an unknown index: the band's receivers of
+slices 4 to 7 hold five items, and their read index can pass the end of
+the array in a state that no reset reaches, where the reference reads an
+unknown value and the netlist some value. Under e1's claim the netlist
+would have to match whatever that value holds. The check now runs the
+second proof, with e3's claim, where the first fails or ends without an
+answer and the findings name unknown values, as it already did where the
+first found a difference. The synthesis stages of the top, which guide
+the proof, now also carry the slices' black-box ports, which the checker
+had lacked to read them; with them read, e1's claim still ended without
+an answer. The tools' notes give the jobs and the checker's messages.
 
 11 Whole sign-off x10 on run t37
 ================================
@@ -416,8 +415,8 @@ clocks           port skew 29.6, pass             port skew 29.6 (FF), pass;
 drop             2.67% VDD, 3.34% VSS (tool row)  the same (tool row)
 flat timing      hold -1.8 at FF (own check)      met: setup +3.3, hold +4.3
                                                   (own check, f1)
-equivalence      no answer in CI (own check)      equivalent (own check; sign-off's
-                                                  equiv passes in both)
+equivalence      no answer in CI (own check)      equivalent (own check, e3 claim;
+                                                  sign-off's equiv passes in both)
 the rest         every other check passes         every other check passes
 ================ ================================ ================================
 
