@@ -261,7 +261,7 @@ The top's drop, with each slice at 82.52 mW spread over its supply pins:
 =========================================
 
 The views and reports were built once as a new user builds them: a fresh
-clone of commit d199d59, with its ``build/`` a link to an empty folder and
+clone of commit a1ec89a, with its ``build/`` a link to an empty folder and
 nothing else prepared, and one command:
 
 .. code-block:: text
