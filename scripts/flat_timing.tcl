@@ -204,6 +204,38 @@ set setup [worst_slack -max]
 set hold  [worst_slack -min]
 puts [format "flat_timing: %s setup %.1f ps, hold %.1f ps" $tag $setup $hold]
 
+# ---------------------------------------------------------------- halves of the reach
+# The specification aims at 100 ps of setup slack at SS on each half of
+# the reach through the link stage, register to register. These are
+# figures, not part of the verdict; a half with no path fails the check,
+# since the stage or the names it is found by would then be missing.
+if {$mode eq "func" && $corner eq "SS"} {
+  set stage [get_cells -quiet u_stage.*]
+  set band  [get_cells -quiet u_band.*]
+  set ports {}
+  foreach index {4 5 6 7} {
+    set ports [concat $ports [get_pins -quiet "g_slice\\\[$index\\\].u_slice/*"]]
+  }
+  if {[llength $stage] == 0 || [llength $band] == 0 || [llength $ports] == 0} {
+    fail "$tag: cannot find the link stage, the band or the pins of slices 4 to 7"
+  }
+  set halves [list \
+    "band to stage"   [list -from $band  -to $stage] \
+    "stage to band"   [list -from $stage -to $band] \
+    "slices to stage" [list -through $ports -to $stage] \
+    "stage to slices" [list -from $stage -through $ports]]
+  set halves_report $report/${mode}_${corner}_halves.rpt
+  close [open $halves_report w]
+  foreach {half arguments} $halves {
+    set path [find_timing_paths -path_delay max {*}$arguments]
+    if {[llength $path] == 0} { fail "$tag: no path for the half $half" }
+    set slack [get_property [lindex $path 0] slack]
+    set endpoint [get_full_name [get_property [lindex $path 0] endpoint]]
+    puts [format "flat_timing: %s half %s: setup %.1f ps at %s" $tag $half $slack $endpoint]
+    report_checks -path_delay max {*}$arguments -format full_clock_expanded >> $halves_report
+  }
+}
+
 set misses {}
 if {[llength $bare]} { lappend misses "[llength $bare] nets without parasitics" }
 if {$setup < 0} { lappend misses "setup" }
