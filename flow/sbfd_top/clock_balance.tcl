@@ -137,12 +137,11 @@ proc cb_balance {settle tag} {
     $settle
   }
 
-  # Link stage against slices, less its lead (config.mk): a trunk buffer
-  # behind its root while it is early; while it is late, the last trim
-  # behind its tap goes.
+  # Link stage against slices: a trunk buffer behind its root while it is
+  # early; while it is late, the last trim behind its tap goes.
   for {set step 0} {$step < 8} {incr step} {
     set slices [cb_mean [lmap pin $slice_pins { sta::db_to_sta_pin $pin }]]
-    set target [expr {$slices + $::env(TOP_SLICE_INSERTION) - $::env(TOP_STAGE_CLOCK_LEAD)}]
+    set target [expr {$slices + $::env(TOP_SLICE_INSERTION)}]
     set stage  [cb_mean $stage_pins]
     puts [format "Clock balance: link stage registers %.1f ps against %.1f ps" $stage $target]
     set gap [expr {$target - $stage}]

@@ -86,15 +86,6 @@ export PRE_DETAIL_PLACE_TCL  = $(TOP_FLOW)/port_buffers.tcl
 # clock tree step reports. The trunk from the core_clk pin to the slices'
 # clock pins is measured, and the band's tree is trimmed to the sum.
 export TOP_SLICE_INSERTION  = 223
-# The link stage's registers are balanced to that sum less a lead, in ps.
-# Its halves share one cycle: on run t37's layout, with the stage on the
-# sum, sign-off's extraction gave band to stage +70.9 ps and stage to
-# slices +3.3 ps at SS (flat, register to register). The stage's clock
-# then came at 640 ps, after the band's receivers (620 ps) and slice 7's
-# port registers (525 to 603 ps), so the whole skew fell on the half into
-# the slices. A lead of half the difference of the two halves gives each
-# about the same slack.
-export TOP_STAGE_CLOCK_LEAD = 30
 export TOP_TRUNK_BUFFER     = BUFx12f_ASAP7_75t_L
 export TOP_TRIM_BUFFER      = BUFx2_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1

@@ -88,11 +88,10 @@ while {$step < 24} {
 }
 
 # The link stage hangs on a slice leaf behind a tree of its own, so it
-# only ever needs trims behind its tap to come up to the same target, less
-# its lead (config.mk).
+# only ever needs trims behind its tap to come up to the same target.
 set step 0
 while {$step < 24} {
-  set target [expr {[mean_latency $slice_pins] + $::env(TOP_SLICE_INSERTION) - $::env(TOP_STAGE_CLOCK_LEAD)}]
+  set target [expr {[mean_latency $slice_pins] + $::env(TOP_SLICE_INSERTION)}]
   set gap [expr {$target - [mean_latency $stage_pins]}]
   if {$gap < 10.0} break
   set stage_root [trim_buffer $stage_root clk_stage_trim$step $::env(TOP_TRUNK_BUFFER) 0.0]
