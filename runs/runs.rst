@@ -78,4 +78,9 @@ e3  top   t35, unknowns free          equivalence    n/a    n/a      n/a  n/a   
 f1  top   run t37, flat, 4 sessions   flat timing    +3.3   n/a      +4.3 n/a      n/a    n/a      Top sign-off burn-down
 x10 top   run t37, whole              sign-off       +3.6   0        +7.6 n/a      0      n/a      Top sign-off burn-down
 v2  both  views of t37, fresh clone   hand-off views +3.1   0        +7.5 n/a      n/a    n/a      Hand-off views of runs t32, t35 and t37
+w11 slice clean checkout of 9e8ba1e   sign-off       +33.3  0        +7.7 n/a      0      n/a      Release run from a clean checkout (t38, x11)
+t38 top   clean checkout of 9e8ba1e   GDS            +3.1   0        +7.5 n/a      0      n/a      Release run from a clean checkout (t38, x11)
+x11 top   run t38, whole              sign-off       +3.6   0        +7.6 n/a      0      n/a      Release run from a clean checkout (t38, x11)
+f2  top   run t38, halves, func SS    flat timing    +3.3   n/a      +4.3 n/a      n/a    n/a      Release run from a clean checkout (t38, x11)
+t39 top   stage clock 30 ps ahead     detailed route n/a    n/a      n/a  n/a      473    n/a      Release run from a clean checkout (t38, x11)
 === ===== =========================== ============== ====== ======== ==== ======== ====== ======== =========================
