@@ -343,15 +343,15 @@ table.
 ================================ =================================================== ==========
 Item                             Figure                                              Run
 ================================ =================================================== ==========
-top drop in sign-off             sign-off's analysis draws each slice's current at   x10
+top drop in sign-off             sign-off's analysis draws each slice's current at   x10, x11
                                  one node and reads 2.67% on VDD and 3.34% on VSS,
                                  where the project's grid solution reads 1.193%
-                                 and 1.250% on run t37 (section 3.3)
+                                 and 1.250% on runs t37 and t38 (section 3.3)
 sign-off record                  the top has no recorded sign-off run, since the     n/a
                                  drop item stays open
-margin of the link stage         the specification's aim of 100 ps of setup slack    t37
+margin of the link stage         the specification's aim of 100 ps of setup slack    f2 (t38)
                                  on each half of the reach is met only from the
-                                 slices into the stage (+148.3 ps); band to stage
-                                 +70.6 ps, stage to band +16.8 ps, stage to
-                                 slices +3.6 ps, at SS
+                                 slices into the stage (+149.1 ps); band to stage
+                                 +70.9 ps, stage to band +16.9 ps, stage to
+                                 slices +3.3 ps, at SS, flat across both levels
 ================================ =================================================== ==========
