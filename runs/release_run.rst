@@ -196,7 +196,27 @@ clean, did not route in this one. The lead was taken back (commit
 fb9acd7). The routing margin at those two places is an open cause for any
 later change to the top, and the stage-to-slices half stays at +3.3 ps.
 
-7 Open after this run
+7 CI on commit fb9acd7
+======================
+
+``.ci/run`` ran in a clean clone of commit fb9acd7 (release 1.0's RTL,
+constraints and flow, with the halves in the flat-timing script), with an
+empty home folder and a new, empty build folder, alone on the machine:
+
+.. code-block:: text
+
+   ==== top_flow: pass (3223 s)
+   ==== top_equivalence: pass (782 s)
+   ==== top_own_checks: pass (1048 s)
+   ==== top_layout: pass (3319 s)
+   steps took 6752 s, at most 14 of 14 threads at once
+   CI PASS
+
+Its flat-timing session printed the four halves as in section 5, to the
+tenth of a ps. The commits after fb9acd7 change only the records, the
+README, the integration notes and the reasons of the open items.
+
+8 Open after this run
 =====================
 
 - sbfd_top:ir, a ``tool:`` row: 2.67% VDD and 3.34% VSS in sign-off,
