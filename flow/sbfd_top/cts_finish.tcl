@@ -4,6 +4,53 @@
 set block [ord::get_db_block]
 
 # ============================================================================
+# Gated trees at the default rule
+# ============================================================================
+# The tree builder gives the upper half of each clock tree's levels a
+# non-default rule at double spacing, and the band's 177 gated trees hang
+# below the band's root. Their gates stand together beside the decoder of
+# their enables, and their upper nets run up to 80 um across the band to
+# the registers. On run t48, 510 of the 529 ruled nets lay in the band,
+# where 444 of global routing's 451 tracks over capacity were (M2, M4 and
+# M6), and at 308 of the 347 gcell edges over capacity as many ruled nets
+# crossed as tracks were missing. A gated tree's insertion is under 90 ps
+# and its registers are timed on its routed wires, so its nets take the
+# default rule; global routing then read 57 tracks over capacity (run
+# t50). The trunk and the band tap's, the link stage's and the AXI and
+# time-of-day trees keep theirs.
+proc gated_tree_nets {} {
+  set nets {}
+  set queue {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      lappend queue [[$inst findITerm GCLK] getNet]
+    }
+  }
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    if {$net eq "NULL" || [dict exists $nets [$net getName]]} continue
+    dict set nets [$net getName] $net
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} continue
+      set output [$inst findITerm Y]
+      if {$output ne "NULL"} { lappend queue [$output getNet] }
+    }
+  }
+  dict values $nets
+}
+set ruled 0
+foreach net [gated_tree_nets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+    incr ruled
+  }
+}
+puts "Gated trees: $ruled nets back to the default rule"
+
+# ============================================================================
 # Port budgets against the tree
 # ============================================================================
 set ::clock_tree_built 1
@@ -20,8 +67,9 @@ proc mean_latency {pins} {
 # A trim buffer goes between a tree's root net and all its loads but the
 # link stage's tap on a slice leaf, and its output
 # becomes the new root net. It stands beside the root's driver, or
-# a given distance across the die from it, where the wire adds delay.
-proc trim_buffer {net name cell reach} {
+# a given distance across the die from it, where the wire adds delay, at
+# the driver's height or at a given one.
+proc trim_buffer {net name cell reach {row ""}} {
   set block  [ord::get_db_block]
   set micron [$block getDefUnits]
   set die_w  [expr {[[$block getDieArea] xMax] / double($micron)}]
@@ -33,6 +81,7 @@ proc trim_buffer {net name cell reach} {
   lassign [[$driver getInst] getLocation] x y
   set x [expr {$x / double($micron)}]
   set x [expr {$x + $reach < $die_w - 8.0 ? $x + $reach : $x - $reach}]
+  if {$row ne ""} { set y [expr {$row * $micron}] }
   set buffer [insert_buffer -buffer_cell $cell \
     -load_pins [lmap pin $loads { sta::db_to_sta_pin $pin }] \
     -location [list [expr {max($x, 8.0)}] [expr {$y / double($micron)}]] \
@@ -106,6 +155,14 @@ while {$step < 24} {
 # buffers a pitch apart across the band, each worth a trunk stage, then
 # by trunk buffers beside the root. The last of these drives the wire to
 # the tree, where a BUFx2 left 224 ps of slew.
+# The pitch-long hops run to and fro along one row. At the height of the
+# port buffer, on the north edge, three or more of them shared each gcell
+# between x 106 and 208 um with the AXI and descriptor port nets, where
+# global routing read 27 tracks over capacity (run t50). They run 3 um
+# above the band's clock tap instead, in the band's southern rows, which
+# read none there; the band then read 10, none along the hops' row (run
+# t51).
+set hop_row [expr {[lindex [[$block findInst $::top_band_tap] getLocation] 1] / double([$block getDefUnits]) + 3.0}]
 set axi_port_buffer [[lindex [[[$block findBTerm axi_clk] getNet] getITerms] 0] getInst]
 set axi_root [[$axi_port_buffer findITerm Y] getNet]
 
@@ -114,7 +171,7 @@ while {$step < 24 && [llength $axi_pins]} {
   set gap [expr {[mean_latency $core_pins] - [mean_latency $axi_pins]}]
   if {$gap < 10.0} break
   if {$gap > 120.0} {
-    set axi_root [trim_buffer $axi_root clk_axi_hop$step $::env(TOP_TRUNK_BUFFER) $::top_trunk_pitch]
+    set axi_root [trim_buffer $axi_root clk_axi_hop$step $::env(TOP_TRUNK_BUFFER) $::top_trunk_pitch $hop_row]
   } else {
     set axi_root [trim_buffer $axi_root clk_axi_trim$step $::env(TOP_TRUNK_BUFFER) 0.0]
   }
