@@ -156,7 +156,8 @@ proc eco_pin_xy {iterm} {
   list [expr {([$box xMin] + [$box xMax]) / 2.0 / $micron}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $micron}]
 }
 
-proc eco_split_trunks {} {
+# With ONLY, a list of load pins, just those are split.
+proc eco_split_trunks {{only {}}} {
   set block    [ord::get_db_block]
   set channels [eco_channels]
   set splits   {}
@@ -173,6 +174,7 @@ proc eco_split_trunks {} {
     foreach iterm [$net getITerms] {
       if {$iterm eq $driver || ![$iterm isInputSignal]} continue
       set pin [sta::db_to_sta_pin $iterm]
+      if {[llength $only] && [get_full_name $pin] ni $only} continue
       set slew [get_property $pin slew_max]
       if {$slew <= $::env(TOP_ECO_TRUNK_SLEW)} continue
       lassign [eco_pin_xy $iterm] x load_y
@@ -406,7 +408,15 @@ eco_report "constraints sourced again"
 set before [eco_misses]
 puts [format "ECO slice inputs: worst hold %.1f ps" [eco_slice_hold]]
 begin_trial
-if {[eco_mend]} {
+# A link whose slew the rounds took over the limit after the first split
+# has a driver that is the mend buffer already: on run t51 a 203 um link
+# at the east end of channels 2 to 0, routed over 226 um, read 326.4 ps
+# through all seven rounds and the mend. Such links are split once more,
+# in the channel between their ends, before the mends.
+set slew_pins [eco_slew_pins]
+set split [expr {[llength $slew_pins] ? [eco_split_trunks $slew_pins] : 0}]
+puts "ECO trunk split: $split runs split after the rounds"
+if {[eco_mend] + $split} {
   set after [eco_misses]
   eco_report mended
   puts [format "ECO slice inputs: worst hold %.1f ps" [eco_slice_hold]]
