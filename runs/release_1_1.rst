@@ -348,12 +348,17 @@ run t48.
 6 CI
 ====
 
-No whole CI run was measured on these commits in this session. One
-``.ci/run`` on a clean clone of commit 6d14fef with an empty HOME started
-at 20:49 at the lowest priority beside the top's release run; by 22:15
-(5,100 s) 15 of its 16 steps had passed (slice flow, function, layout,
-early, equivalence, own checks; top flow, function, power, placed DEF,
-early, equivalence, withdrawn shape, own checks, among them the scan shift
-check) and the top's layout step was still running when the session
-stopped. Its last whole run took 6,752 s on a clean clone of commit
-fb9acd7.
+CI's own run at the landing of commit e720ba6 (a clean checkout, with an
+empty HOME, calling ``.ci/run``) passed in 5,677 s, against its limit of
+180 minutes (10,800 s). The run before it on these commits that was
+measured whole took 6,752 s on a clean clone of commit fb9acd7; the
+difference is mostly the top's detailed routing, which took 400 s on
+t40's floorplan and 204 s on t48's, and its repair stage (section 4).
+
+A ``.ci/run`` on a clean clone of commit 6d14fef with an empty HOME,
+started at 20:49 at the lowest priority beside the top's release run, had
+passed 15 of its 16 steps by 22:15 (5,100 s; slice flow, function,
+layout, early, equivalence, own checks; top flow, function, power, placed
+DEF, early, equivalence, withdrawn shape, own checks, among them the scan
+shift check) when the session stopped, with the top's layout step still
+running; it has no whole time.
