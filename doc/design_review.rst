@@ -148,12 +148,17 @@ R19  Nothing in the slice marks its centre      moderate The pair straddles the 
                                                          1 mV. The margin is judged on VDD.
 R20  The routing room went to a channel where   serious  The overflow is mapped by layer and    the global router's overflow
      the routing did not fail: run t39's 473             region (``scripts/congestion_map.py``) by layer and region before
-     violations lay at the west edge beside              and each region fixed at its cause:    (t40) and after, and a routed
-     the channel between slices 0 and 1 and              the stage's channel grows to 11.958    run of t39's stage clock
-     in the band.                                        um, the header hold buffers stand in   change
-                                                         line with their pins, and the band
+     violations lay at the west edge beside              and each region fixed at its cause:    (t40), after (t48) and after
+     the channel between slices 0 and 1 and              the stage's channel grows to 11.958    the second pass (t51, t53),
+     in the band.                                        um, the header hold buffers stand in   and a routed run of t39's
+                                                         line with their pins, and the band     stage clock change (t46)
                                                          takes the rows that the die-area goal
-                                                         leaves.
+                                                         leaves. The band's gated clock trees
+                                                         then take the default rule, and the
+                                                         AXI clock's hops run along the band's
+                                                         southern rows: 12,301 tracks over
+                                                         capacity, then 451, then 31; the aim
+                                                         of none is not met.
 R21  Sections 4.1 and 6.1 of the plan           moderate Each channel's M6 pairs are placed     the top's floorplan check,
      disagreed on the stage's channel: a                 from its own pin edge, the first       which prints the pairs'
      die-wide pattern of M6 pairs lands                  3.0 um above it, and stay at least     heights above each pin edge

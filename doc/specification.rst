@@ -595,7 +595,7 @@ arrays of 42 and 36 cuts in place of 147 and 196: an estimate of 8 to
 10 mV (1.1 to 1.4%) against the aim of 14.0 mV (2.0%) and the limit of
 16.8 mV (2.4%). On the layout of release 1.1 sign-off's drop check reads
 8.66 mV (1.238%) on VDD and 8.68 mV (1.240%) on VSS, and the project's grid
-solution 0.382% and 0.468% (Release 1.1 runs, section 2).
+solution 0.348% and 0.382% (run t53; Release 1.1 runs, sections 2 and 8).
 
 Elsewhere the core grid is as before: M5 straps of 0.12 um every 5.4 um, M6
 pairs of 0.288 um every 5.088 um in the channels, strips and band, and M8
@@ -627,10 +627,29 @@ with its own cause:
   takes every row that the die-area goal of 211,500 um2 leaves above the
   stack: 140 rows (37.8 um), 57% full.
 
-On the layout of release 1.1 global routing reads 451 tracks over
-capacity, 444 of them in the band along its north edge, 1 to 3 tracks on
-each gcell edge, which detailed routing clears; the aim of none is not met
-there, since the die-area goal leaves the band no more rows.
+With these, global routing read 451 tracks over capacity (run t48), 444
+of them in the band's north half, 1 to 3 tracks on each gcell edge. Two
+more causes lay there:
+
+- The tree builder gives the upper half of each clock tree's levels a
+  non-default rule at double spacing, and the band's 177 gated trees hang
+  below its root. Their gates stand together beside the decoder of their
+  enables, so the gated trees' upper nets run up to 80 um across the band:
+  510 of the 529 ruled nets lay in the band, and at 308 of the 347 gcell
+  edges over capacity as many ruled nets crossed as tracks were missing.
+  The gated trees' nets take the default rule; the trunk and the band
+  tap's, the link stage's and the AXI and time-of-day trees keep theirs.
+- The AXI clock's pitch-long hops, which bring the AXI registers to the
+  band's core latency, ran to and fro along the north edge beside the AXI
+  and descriptor port nets. They run along the band's southern rows, 3 um
+  above the band's clock tap.
+
+On the layout of release 1.1 (run t53) global routing reads 31 tracks
+over capacity, 1 to 2 at each of 28 gcell edges: 10 in the band's top row,
+where the north port nets leave their buffers, and 21 at the channel ends
+beside the strips, where the links between the band and the link stage
+drop from M7 into the channels. Detailed routing clears them; the aim of
+none is not met.
 
 Each channel's M6 pairs are placed from that channel's own pin edge, the
 north edge of the slice below it: the first pair 3.0 um above it, then every

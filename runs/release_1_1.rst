@@ -133,7 +133,9 @@ in commit 7f36d96.
 ``scripts/congestion_map.py`` sums the global router's final congestion
 report by region; ``make congestion-map`` draws the map
 (``doc/images/sbfd_top_congestion_t40.png`` before,
-``doc/images/sbfd_top_congestion.png`` after, both written by that script).
+``doc/images/sbfd_top_congestion_t48.png`` after, both written by that
+script; ``doc/images/sbfd_top_congestion.png`` is the map after the second
+pass, section 7).
 
 On run t40 (release 1.0's layout) the 12,301 tracks over capacity lay in
 three places:
@@ -362,3 +364,98 @@ layout, early, equivalence, own checks; top flow, function, power, placed
 DEF, early, equivalence, withdrawn shape, own checks, among them the scan
 shift check) when the session stopped, with the top's layout step still
 running; it has no whole time.
+
+7 Routing room, second pass (runs t50 to t52, r3)
+=================================================
+
+Release 1.1's layout (t48) read 451 tracks over capacity at global
+routing, 444 of them in the band. Its congestion report names, for each
+gcell edge over capacity, the nets through it. A scratch script over t48's
+global-routed database listed the nets with a non-default rule: 529, all
+clock nets that the tree builder gave its double-spacing rule, 510 of them
+in the band; 384 of these belong to the band's 177 gated trees (the gates'
+outputs and the nets below them), whose gates stand together beside the
+decoder of their enables, so that their upper nets run up to 80 um across
+the band to their registers. At 308 of the 347 gcell edges over capacity,
+as many ruled nets crossed as tracks were missing.
+
+The AXI clock's pitch-long hops (the trim that brings the AXI registers to
+the band's core latency) ran to and fro along the north edge between x 106
+and 208 um, at the height of the AXI clock's port buffer, beside the AXI
+and descriptor port nets.
+
+Runs, each from t48's placement in a scratch build of the same flow:
+
+===== =============================================== ======== ======== ===========================================
+Run   Change                                          Global   Before   Result
+                                                      routing  detailed
+                                                               routing
+===== =============================================== ======== ======== ===========================================
+t48   release 1.1 (reference)                         451      257      11 passes, 0 violations; +8.7 ps, +5.0 ps
+t50   the gated trees' nets at the default rule       57       6        global route only (below)
+t51   t50, and the AXI hops 3 um above the band's     31       16       13 passes, 25,871 at the first, 0 at the
+      clock tap, in the band's southern rows                            end, 301 s; repair +7.0 ps, +5.9 ps, one
+                                                                        pin over the slew limit (326.4 ps)
+t52   t51's routed design; the repair splits a link   31       16       +7.0 ps, +5.9 ps, no pin over the slew
+      again when the rounds take it over the limit                      limit
+===== =============================================== ======== ======== ===========================================
+
+"Global routing" is the router's final congestion report (tracks over
+the adjusted capacity, all of them with free tracks left); "before
+detailed routing" is the same count after the repair on the global routes,
+the last global routes that detailed routing starts from. The setup and
+hold figures are the flow's final report.
+
+A first try passed ``-apply_ndr none`` to the tree builder for the gated
+trees alone; the rule came back from the roots' build, which reaches them,
+and global routing read 451 again. The rule is therefore taken off the
+gated trees' nets after the tree is built (commit 3cd34bc). That run's
+detailed routing ran beside a second make in the same build folder and is
+not counted; t50 is the second make's global routing.
+
+Overflow of t51 by region (``make congestion-map`` on run t53, whose global
+routes are t51's; its map is ``doc/images/sbfd_top_congestion.png``; tracks
+over, H and V):
+
+====================================== ====== ======
+Region or layer                        t48    t51
+====================================== ====== ======
+band                                   444    10
+west strip (t51: beside channels 0/1   2      12
+to 3/4)
+channel 0/1                            4      5
+channel 2/3 and slice 2's north edge,  0      3
+east end
+east strip                             1      1
+M2                                     78     1
+M3                                     1      0
+M4                                     259    14
+M5                                     1      3
+M6                                     111    12
+M7                                     1      1
+total                                  451    31
+====================================== ====== ======
+
+What is left lies at two places. In the band, 1 to 2 tracks at eight gcell
+edges along the north edge, where the AXI and descriptor port nets leave
+their port buffers in the band's top row. At the channel ends, 1 to 2
+tracks at 20 edges beside the strips, where the links between the band and
+the link stage run along the die's sides on M7 and drop into the channels
+to their repeaters and to the repair's inverters in the strips. The target
+of no overflow at global routing is not met; no capacity setting of the
+global router was changed.
+
+t51's repair (seven rounds, 1,414 s) left one pin over the slew limit: a
+203 um link from channel 2 to channel 0 at x 235 um, routed over 226 um,
+whose driver was already the repair's mend buffer (BUFx12f), so the mend
+changed nothing. Commit df65785 splits such a link again in the channel
+between its ends before the mends; on t51's routed design (run t52) that
+took the pin from 325.2 ps to under the limit, and the final report read
+setup +7.0 ps, hold +5.9 ps and no pin over the slew limit.
+
+Run r3, a ``make signoff`` in a clean clone of commit e720ba6 started at
+23:50, signed off the slice (SIGNOFF PASS sbfd_slice: 29 passed; own
+checks PASS, scan shift included) and was stopped by hand in the top's
+repair stage at 00:40, since the top's flow was being changed; it gives no
+top figure.
+
