@@ -19,17 +19,17 @@ sbfd_top,bench_headers_per_kcycle,1000
 sbfd_top,bench_latency_max_cycles,10
 sbfd_top,bench_latency_min_cycles,10
 sbfd_top,bench_sweep_pass_cycles,896
-sbfd_top,cell_area_um2,8834.94
+sbfd_top,cell_area_um2,8828.69
 sbfd_top,core_area_um2,211127
 sbfd_top,die_area_um2,211496
 sbfd_top,excepted_endpoints,23971
 sbfd_top,exceptions,23
-sbfd_top,hold_slack_ns,0.008051
+sbfd_top,hold_slack_ns,0.011467
 sbfd_top,max_delays_ns,8.3849
 sbfd_top,multicycles,10
 sbfd_top,period_ns,0.7407
-sbfd_top,power_mw,682.798
-sbfd_top,setup_slack_ns,0.008894
+sbfd_top,power_mw,682.887
+sbfd_top,setup_slack_ns,0.004994
 sbfd_top,synth_cells,21253
 sbfd_top,timed_endpoints,74729
-sbfd_top,wire_length_um,1.00217e+06
+sbfd_top,wire_length_um,990440
