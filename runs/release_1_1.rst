@@ -459,3 +459,108 @@ checks PASS, scan shift included) and was stopped by hand in the top's
 repair stage at 00:40, since the top's flow was being changed; it gives no
 top figure.
 
+8 Release 1.1 again, from a clean checkout (runs w14, t53, x18, w15, x19, x20, t54)
+===================================================================================
+
+Commit 05155f7 (commits 3cd34bc and df65785 on top of the first cut) was
+cloned afresh, its build folder linked to an empty scratch folder, and
+``make signoff`` run there (00:56 to 03:32, 9,380 s, with the scratch runs
+t54 and x17, the slice's release run w15 and, from 02:58, the recorded run
+x19 beside it). It built the slice, signed it off (w14) and ran its own
+checks, then built the top (run t53), signed it off (x18) and ran the
+top's own checks, and exited 0.
+
+.. code-block:: text
+
+   SIGNOFF PASS sbfd_slice: 29 passed; not applicable: frozen, antenna,
+     rebuilt, levels, faults
+   OWN CHECKS PASS sbfd_slice (all)
+   SIGNOFF PASS sbfd_top: 30 passed; not applicable: frozen, antenna,
+     rebuilt, faults
+   OWN CHECKS PASS sbfd_top (all)
+
+x18's record item compared its figures with the first cut's rows of
+``runs/signoff.csv`` and passed (20 of 20 within 2%). The slice's release
+run w15 ran in the same checkout (01:50 to 02:27): SIGNOFF PASS
+sbfd_slice, 29 passed.
+
+Run t53 came out to the byte as run t52, built in a scratch folder from
+t51's routed design: routed database b0791f7bab30486b465d070c4534306c,
+final database 44c53993c1ef3a556c04c5899382baaa, final netlist
+1a8f7986c866919f84c92f726e9b73c3, final DEF
+a55c9aaeee313f0d2eb47a1ae16bc135.
+
+t53's top flow by stage, s (the slice's sign-off and a partial sign-off of
+t52 ran beside it): synthesis about 15, floorplan 10, placement 86, clock
+tree 44, routing 309 (global routing 18, detailed routing 291 in 12
+passes), repair 1,497, final 101; 2,077 s from the top's synthesis to its
+final stage's end.
+
+Top sign-off x18 on t53, main figures, against x13 on the first cut:
+
+============================== ======================================= ========================= ===============
+Item                           x18 (t53)                               x13 (t48)                 Limit
+============================== ======================================= ========================= ===============
+setup, SS, func                +5.0 ps, header input                   +8.9 ps                   0
+                               ``p3_hdr_in_src_addr[50]`` into slice 3
+hold, FF, func                 +11.5 ps                                +8.1 ps                   0
+hold, SS, func                 +33.7 ps                                +27.4 ps                  0
+slew                           319.0 ps at worst                       318.2 ps                  320 ps
+                               (``u_band._19842_/A1``, SS), no pin
+                               over
+port skew                      25.4 ps                                 23.4 ps                   37.0 ps
+drop                           1.238% VDD (8.66 mV, slice 7), 1.240%   1.238%, 1.240%            2.4%
+                               VSS (8.68 mV, slice 1)
+power                          682.9 mW (660.2 mW in the slices)       682.8 mW                  n/a
+wire length                    990,440 um                              1,002,170 um              n/a
+DRC, LVS                       pass, 0 violations; pass                pass; pass                clean
+router violations              0                                       0                         0
+die area                       211,496 um2                             211,496 um2               211,500 um2
+============================== ======================================= ========================= ===============
+
+The worst setup path is a header input whose port budget counts from a
+band register behind a gated tree; its margin fell with the gated trees'
+new latencies. The project's flat timing across both levels (own checks)
+read at SS setup +19.0 ps and hold +8.6 ps, and on the halves of the reach
+band to stage +43.0 ps, stage to band +69.3 ps, slices to stage +164.3 ps
+and stage to slices +124.4 ps (t48: +73.8, +87.9, +162.7, +91.2). Band to
+stage lost 30.8 ps: on its worst path, ``u_band.u_tod_cross.time_now[30]``
+to ``u_stage.slice_time_now[30]``, an INVx1 that the repair put on the
+band's side drives the wire to the first link repeater in 153.8 ps. The
+own grid solution on t53 read 0.348% VDD and 0.382% VSS.
+
+``make views`` and ``make picture`` in the same checkout wrote the
+hand-off views, the layout picture and the congestion map from t53.
+
+The recorded run x19 and the release run x20 (both on t53, in the same
+checkout, one after the other):
+
+.. code-block:: text
+
+   signoff run signoff/sbfd_top.toml --record      (x19, 02:58 to 04:03)
+   N/A   record       18 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS sbfd_top: 29 passed; not applicable: frozen, antenna,
+     rebuilt, faults, record
+   signoff run signoff/sbfd_top.toml --release     (x20, 04:03 to 05:07)
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS sbfd_top: 30 passed; not applicable: frozen, antenna,
+     rebuilt, faults
+
+x19 wrote the top's rows of ``runs/signoff.csv`` (commit c9fe88a: cell
+area, hold, power, setup and wire length changed), and x20 ran at that
+commit in the same checkout. The slice's rows did not change, and w15 ran
+at commit 05155f7 on the same slice layout. Release 1.1 is now commit
+c9fe88a; the first cut, commit 648464c (t48, x13, x15, x16), is
+superseded.
+
+Run t54 is t53's flow with commit f1adcaa's change (the stage's clock 30 ps
+ahead) cherry-picked, in a scratch build. Global routing read 45 tracks
+over capacity (16 before detailed routing), and detailed routing stood at
+381 violations from its fifth pass to its sixteenth and ended clean after
+22 passes (765 s). The flow's final report read setup +23.4 ps and hold
++7.9 ps with no pin over the slew limit. Timed flat at SS (no sign-off run
+on it): band to stage +92.8 ps, stage to band +61.0 ps, slices to stage
++169.1 ps, stage to slices +78.2 ps. The half between the band and the
+stage gained at its worse direction (+43.0 to +61.0 ps) and the half
+between the stage and the slices lost (+124.4 to +78.2 ps), so the change
+is recorded here and not kept.

@@ -105,4 +105,11 @@ t50 top   gated trees, default rule   global route   n/a    n/a      n/a   57   
 t51 top   t50, AXI hops in the south  GDS            +7.0   0        +5.9  31       0      n/a      Release 1.1 runs, section 7
 t52 top   t51, link split again       GDS            +7.0   0        +5.9  31       0      n/a      Release 1.1 runs, section 7
 x17 top   run t52, seven groups       sign-off       +5.0   0        +11.5 n/a      0      n/a      Release 1.1 runs, section 7
+w14 slice clean checkout of 05155f7   sign-off       +33.3  0        +7.7  n/a      0      n/a      Release 1.1 runs, section 8
+w15 slice w14's layout, release bars  sign-off       +33.3  0        +7.7  n/a      0      n/a      Release 1.1 runs, section 8
+t53 top   clean checkout of 05155f7   GDS            +7.0   0        +5.9  31       0      n/a      Release 1.1 runs, section 8
+x18 top   run t53, whole              sign-off       +5.0   0        +11.5 n/a      0      n/a      Release 1.1 runs, section 8
+x19 top   run t53, whole, recorded    sign-off       +5.0   0        +11.5 n/a      0      n/a      Release 1.1 runs, section 8
+x20 top   run t53, release bars       sign-off       +5.0   0        +11.5 n/a      0      n/a      Release 1.1 runs, section 8
+t54 top   t53, stage clock 30 ps ahd  GDS            +23.4  0        +7.9  45       0      n/a      Release 1.1 runs, section 8
 === ===== =========================== ============== ====== ======== ===== ======== ====== ======== =========================
