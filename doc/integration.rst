@@ -14,10 +14,12 @@ the band, the link stage and eight placed copies of the hardened slice
 ``sbfd_slice``. The slice's own views are handed off as well, for timing
 across both levels. Every figure below names the run that gave it, as the
 table of runs names it. The top's figures are those of release 1.1, run
-t48 (the clean-checkout build of commit 6a7b58d) and its sign-off runs x13
-(whole), x15 (recorded) and x16 (release bars), where no other run is
-named; the slice's are those of its release runs w7 and w8, which w12 and
-w13 repeat on the same layout. Release 1.1 moves slices 0 to 3, the band,
+t53 (the clean-checkout build of commit 05155f7) and its sign-off runs x18
+(whole), x19 (recorded) and x20 (release bars), where no other run is
+named; the slice's are those of its release runs w7 and w8, which w12 to
+w15 repeat on the same layout. Run t53 has the floorplan, grid and pins of
+the first cut of release 1.1 (run t48); only its clock tree and repair
+differ. Release 1.1 moves slices 0 to 3, the band,
 the north pins and the header pins of pipes 0 to 3 up by 3.888 um and the
 north edge by 6.21 um against release 1.0 (run t37), and replaces the top's
 M9 supply pins (sections 2 and 3). Figures of the stage's cells and of the
@@ -56,7 +58,7 @@ following table.
 ============== ================= ====== ===== ===
 Level          Size, um          Aspect Place Run
 ============== ================= ====== ===== ===
-``sbfd_top``   247.104 x 855.900 3.46:1 R0    t48
+``sbfd_top``   247.104 x 855.900 3.46:1 R0    t53
 ``sbfd_slice`` 235.000 x 93.690  2.51:1 R0    w7
 ============== ================= ====== ===== ===
 
@@ -72,14 +74,14 @@ link stage lies in the channel between slices 3 and 4, from y = 398.970 um to
 ===== ================ ===
 Slice Origin, um       Run
 ===== ================ ===
-0     (6.048, 716.208) t48
-1     (6.048, 614.448) t48
-2     (6.048, 512.688) t48
-3     (6.048, 410.928) t48
-4     (6.048, 305.280) t48
-5     (6.048, 203.520) t48
-6     (6.048, 101.760) t48
-7     (6.048, 0.000)   t48
+0     (6.048, 716.208) t53
+1     (6.048, 614.448) t53
+2     (6.048, 512.688) t53
+3     (6.048, 410.928) t53
+4     (6.048, 305.280) t53
+5     (6.048, 203.520) t53
+6     (6.048, 101.760) t53
+7     (6.048, 0.000)   t53
 ===== ================ ===
 
 3 Pins
@@ -130,10 +132,10 @@ with M8 straps of 0.48 um.
 ===== === ===== ====== ========= ============================== ===
 Level Net Layer Straps Width, um Place of the first, pitch, um  Run
 ===== === ===== ====== ========= ============================== ===
-top   VDD M9    23     0.96      x 4.597, 10.88, vertical       t48
-top   VDD M9    22     1.6       x 10.885, 10.88, vertical      t48
-top   VSS M9    23     0.96      x 3.093, 10.88, vertical       t48
-top   VSS M9    22     1.6       x 7.685, 10.88, vertical       t48
+top   VDD M9    23     0.96      x 4.597, 10.88, vertical       t53
+top   VDD M9    22     1.6       x 10.885, 10.88, vertical      t53
+top   VSS M9    23     0.96      x 3.093, 10.88, vertical       t53
+top   VSS M9    22     1.6       x 7.685, 10.88, vertical       t53
 slice VDD M6    17     0.288     5.4, horizontal                w7
 slice VSS M6    17     0.288     5.4, horizontal                w7
 ===== === ===== ====== ========= ============================== ===
@@ -157,16 +159,15 @@ activity, and its sign-off read 0.26% on each rail (run w7). The top's are
 sign-off's drop check, which takes each slice's 82.53 mW in at one node at
 the middle of its M6 supply pins, and the project's grid solution, which
 spreads it over the slice's supply pins, both with the top's own cells at
-sign-off's power report, on the layout of run t48 (run t49 is the same
-layout to the byte).
+sign-off's power report, on the layout of run t53.
 
 ===== === ============ ====== ===== ============================== ========
 Level Net Check        Drop   Limit Worst place                    Run
 ===== === ============ ====== ===== ============================== ========
-top   VDD sign-off     1.238% 2.4%  slice 7's terminal, 8.66 mV    t49, x14
-top   VSS sign-off     1.240% 2.4%  slice 1's terminal, 8.68 mV    t49, x14
-top   VDD own solution 0.382% 2.4%  M5 at (103.31, 852.39) um      t49, x14
-top   VSS own solution 0.468% 2.4%  M5 at (103.12, 855.36) um      t49, x14
+top   VDD sign-off     1.238% 2.4%  slice 7's terminal, 8.66 mV    t53, x18
+top   VSS sign-off     1.240% 2.4%  slice 1's terminal, 8.68 mV    t53, x18
+top   VDD own solution 0.348% 2.4%  M5 at (0.71, 581.85) um        t53
+top   VSS own solution 0.382% 2.4%  M5 at (103.12, 852.12) um      t53
 slice VDD router       0.376% 0.6%  M1 at (128.52, 49.41) um       w7
 slice VSS router       0.407% 0.6%  M1 at (124.85, 51.30) um       w7
 ===== === ============ ====== ===== ============================== ========
@@ -189,9 +190,9 @@ asynchronous to both.
 ============ ===== ===== ========== ================== ===
 Port         Edge  Layer Period     Place, um          Run
 ============ ===== ===== ========== ================== ===
-``core_clk`` west  M4    740.7 ps   (0.042, 403.020)   t48
-``axi_clk``  north M5    1,481.4 ps (4.044, 855.858)   t48
-``tod_clk``  north M5    3,200 ps   (166.476, 855.858) t48
+``core_clk`` west  M4    740.7 ps   (0.042, 403.020)   t53
+``axi_clk``  north M5    1,481.4 ps (4.044, 855.858)   t53
+``tod_clk``  north M5    3,200 ps   (166.476, 855.858) t53
 ============ ===== ===== ========== ================== ===
 
 4.2 Insertion delay
@@ -315,10 +316,10 @@ Liberty views are written one corner to a session, from the mode's
 constraints without ``set_driving_cell``, so that each view holds only its
 own corner's delays and no port driver. The timing reports time each mode
 at SS and FF, one corner a session. The views of release 1.1 were written
-by ``make views`` from run t48 in its clean checkout: the top's timing
-report reads setup +8.7 ps and hold +24.6 ps in the functional mode at SS,
-the worst slew 318.3 ps against 320 ps, and its drop report 0.382% on VDD
-and 0.468% on VSS (Release 1.1 runs). The views of run t32 and their sizes
+by ``make views`` from run t53 in its clean checkout: the top's timing
+report reads setup +6.9 ps and hold +32.0 ps in the functional mode at SS,
+the worst slew 305.5 ps against 320 ps, and its drop report 0.348% on VDD
+and 0.382% on VSS (Release 1.1 runs, section 8). The views of run t32 and their sizes
 are recorded in Hand-off views of runs t32, t35 and t37.
 
 ======================== ===========================================================
@@ -356,20 +357,21 @@ Target                 Builds
 9 Open items
 ============
 
-Both levels are signed off in release 1.1 (the slice's release run w13 and
-the top's x16, SIGNOFF PASS). The items that remain below the
+Both levels are signed off in release 1.1 (the slice's release run w15 and
+the top's x20, SIGNOFF PASS). The items that remain below the
 specification's aims are given in the following table.
 
 ================================ =================================================== ==========
 Item                             Figure                                              Run
 ================================ =================================================== ==========
-margin of the link stage         the specification's aim of 100 ps of setup slack    t48
+margin of the link stage         the specification's aim of 100 ps of setup slack    t53
                                  on each half of the reach is met from the slices
-                                 into the stage (+162.7 ps); band to stage
-                                 +73.8 ps, stage to band +87.9 ps, stage to
-                                 slices +91.2 ps, at SS, flat across both levels
-routing room at the band         global routing reads 451 tracks over capacity,      t48
-                                 448 of them in the band along its north edge, 1
-                                 to 3 tracks on each edge; detailed routing clears
-                                 them
+                                 into the stage (+164.3 ps) and from the stage
+                                 into the slices (+124.4 ps); band to stage
+                                 +43.0 ps, stage to band +69.3 ps, at SS, flat
+                                 across both levels
+routing room                     global routing reads 31 tracks over capacity, 1     t53
+                                 to 2 at each of 28 gcell edges, in the band's top
+                                 row and at the channel ends beside the strips;
+                                 detailed routing clears them
 ================================ =================================================== ==========
