@@ -235,6 +235,7 @@ package sbfd_model_pkg;
     logic        due     [SESSIONS];
     logic [63:0] contexts [SESSIONS];
     int          due_count;
+    int          swept_visits;
     record_event_t records [SESSIONS][$];
     longint      config_cycles [SESSIONS][$];
 
@@ -295,6 +296,7 @@ package sbfd_model_pkg;
         config_cycles[s].delete();
       end
       due_count = 0;
+      swept_visits = 0;
       timer = 0;
       pending = 1'b0;
       interval_written = 1'b0;
@@ -537,6 +539,10 @@ package sbfd_model_pkg;
     function void step(header_t h, bit live);
       longint       n;
       bit           no_due;
+      bit           swept;
+      bit           decided;
+      bit           unprobed;
+      bit           aged;
       int           s;
       int           pick;
       check_t       check;
@@ -551,9 +557,13 @@ package sbfd_model_pkg;
 
       n = cycle;
       no_due = (due_count == 0);
+      swept = (swept_visits == SESSIONS);
 
       // visit decision for the session visited in n + 1
+      decided = 1'b0;
+      unprobed = 1'b0;
       if (exact_sweep && ((n + 1) % PASS_CYCLES) % 2 == 0) begin
+        decided = 1'b1;
         s = ((n + 1) % PASS_CYCLES) / 2;
         if (status[s] == STATUS_OFF)
           set_due(s, 1'b0);
@@ -561,7 +571,8 @@ package sbfd_model_pkg;
           visit.session = s;
           visit.visit_cycle = n + 1;
           probes_in_flight.push_back(visit);
-        end
+        end else if (due[s])
+          unprobed = 1'b1;
       end
 
       // A reply is judged against the queue as it stood at the start of n.
@@ -594,12 +605,13 @@ package sbfd_model_pkg;
         finish_check(done_check, n);
 
       visit_done = 1'b0;
+      aged = 1'b0;
       if (probes_in_flight.size() > 0 && probes_in_flight[0].visit_cycle + 1 == n) begin
         done_visit = probes_in_flight.pop_front();
         visit_done = 1'b1;
       end
       if (visit_done)
-        finish_probe(done_visit, n);
+        finish_probe(done_visit, n, aged);
 
       // stage 1: classify the header applied in n - 1, queue its reply
       if (stage1_live) begin
@@ -624,11 +636,16 @@ package sbfd_model_pkg;
         apply_write(writes.pop_front());
 
       // rounds
-      if (pending && no_due) begin
+      if (unprobed)
+        swept_visits = 0;
+      else if (decided && swept_visits < SESSIONS)
+        swept_visits++;
+      if (pending && (no_due || (swept && !aged))) begin
         for (int i = 0; i < SESSIONS; i++)
           if (status[i] != STATUS_OFF)
             set_due(i, 1'b1);
         pending = 1'b0;
+        swept_visits = 0;
       end
       // A write of INTERVAL wins over the timer reaching it in the same cycle.
       if (interval_written)
@@ -695,14 +712,16 @@ package sbfd_model_pkg;
       status[s] = STATUS_UP0;
     endfunction
 
-    function void finish_probe(visit_t v, longint n);
+    function void finish_probe(visit_t v, longint n, output bit aged);
       int      s;
       probe_t  p;
       report_t rep;
       logic [7:0] mult;
       s = v.session;
+      aged = 1'b0;
       if (config_between(s, v.visit_cycle - 1, v.visit_cycle + 1))
         return;
+      aged = 1'b1;
       mult = contexts[s][15:8];
       p.fields.slice   = id[2:0];
       p.fields.session = s;

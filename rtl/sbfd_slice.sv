@@ -249,6 +249,7 @@ module sbfd_slice
   logic                    age_down_event;
   logic                    age_was_down;
   logic                    round_pending;
+  logic                    round_swept;
   logic                    round_start;
 
   sbfd_status u_status (
@@ -278,6 +279,7 @@ module sbfd_slice
     .config_op_session   (config_op_session),
     .config_op_enable    (config_op_enable),
     .round_pending       (round_pending),
+    .round_swept         (round_swept),
     .round_start         (round_start)
   );
 
@@ -302,6 +304,7 @@ module sbfd_slice
     .decision_status    (decision_status),
     .decision_due       (decision_due),
     .round_pending      (round_pending),
+    .round_swept        (round_swept),
     .round_start        (round_start),
     .age_valid          (age_valid),
     .age_session        (age_session),

@@ -40,6 +40,7 @@ module sbfd_status
 
   // rounds
   input  logic                    round_pending,
+  input  logic                    round_swept,
   output logic                    round_start
 );
 
@@ -311,8 +312,9 @@ module sbfd_status
   // operation written up to the last cycle, so a round starts in the exact
   // cycle. The start is registered and its marks are stored a cycle later,
   // forwarded to every read like any other operation. A sweep clear cannot
-  // meet a start, since it clears a due bit that is still set at the start.
-  assign round_start = round_pending & all_clear;
+  // meet a start, since it clears a due bit that is still set at the start
+  // and the sweep's own start waits out an aged operation.
+  assign round_start = round_pending & (all_clear | round_swept);
 
   // ---------------------------------------------------------------- checks
   // Checks start once a reset has lasted eight cycles, so that neither a

@@ -23,6 +23,7 @@ module sbfd_sweep
   input  logic [2:0]              decision_status,
   input  logic                    decision_due,
   output logic                    round_pending,
+  output logic                    round_swept,
   input  logic                    round_start,
   output logic                    age_valid,
   output logic [SESSION_BITS-1:0] age_session,
@@ -194,6 +195,29 @@ module sbfd_sweep
 
   assign count_probe = commit;
   assign count_defer = candidate & ~room;
+
+  // ---------------------------------------------------------------- visits since the round start
+  // A full pass of visits with no due session left unprobed has probed every
+  // session of the last round. Configurations set due bits too, so this,
+  // not the all-clear alone, lets the next round start while they go on.
+  // A start waits out an aged operation in its own cycle, since the array
+  // applies the age after the start's marks.
+  localparam int SWEPT_BITS = $clog2(SESSIONS + 1);
+
+  logic [SWEPT_BITS-1:0] swept_visits;
+  logic                  unprobed;
+
+  assign unprobed = ~rst & position[0] & decision_due & (decision_status != STATUS_OFF) & ~probe;
+
+  always_ff @(posedge clk) begin
+    if (rst || round_start || unprobed) begin
+      swept_visits <= '0;
+    end else if (position[0] && swept_visits != SWEPT_BITS'(SESSIONS)) begin
+      swept_visits <= swept_visits + 1'b1;
+    end
+  end
+
+  assign round_swept = (swept_visits == SWEPT_BITS'(SESSIONS)) & ~commit;
 
   // ---------------------------------------------------------------- checks
   a_pass_whole_banks : assert property (@(posedge clk) (SESSIONS % 4) == 0);

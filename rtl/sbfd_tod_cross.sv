@@ -53,9 +53,11 @@ module sbfd_tod_cross
     .q   (toggle_synced)
   );
 
+  // In a core reset the handshake keeps running without loading, so the
+  // first sample after the reset is a fresh one.
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
-      toggle_seen <= 1'b0;
+      toggle_seen <= toggle_synced;
       time_copy   <= '0;
     end else if (toggle_synced != toggle_seen) begin
       toggle_seen <= toggle_synced;
