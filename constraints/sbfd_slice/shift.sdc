@@ -28,7 +28,12 @@ set_timing_derate -late  1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late  1.05 -net_delay
 
-# The SRAM has a typical view only, so it gets twice the derate of the cells.
+# The SRAM has a typical view only, so it gets twice the derate of the
+# cells, as sign-off asks of such an instance. This is not a corner model.
+# Scaled from TT as the kit's flops' clock-to-output is (1.34 to 1.58 at SS,
+# 0.67 to 0.79 at FF), the access would be up to 344 ps at SS, and the
+# slice's read paths would not meet it, so every slack through the SRAMs
+# is an estimate.
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x64]
 set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram_256x64]
 
