@@ -542,7 +542,7 @@ package sbfd_model_pkg;
       bit           swept;
       bit           decided;
       bit           unprobed;
-      bit           aged;
+      bit           in_flight;
       int           s;
       int           pick;
       check_t       check;
@@ -605,13 +605,12 @@ package sbfd_model_pkg;
         finish_check(done_check, n);
 
       visit_done = 1'b0;
-      aged = 1'b0;
       if (probes_in_flight.size() > 0 && probes_in_flight[0].visit_cycle + 1 == n) begin
         done_visit = probes_in_flight.pop_front();
         visit_done = 1'b1;
       end
       if (visit_done)
-        finish_probe(done_visit, n, aged);
+        finish_probe(done_visit, n);
 
       // stage 1: classify the header applied in n - 1, queue its reply
       if (stage1_live) begin
@@ -640,7 +639,9 @@ package sbfd_model_pkg;
         swept_visits = 0;
       else if (decided && swept_visits < SESSIONS)
         swept_visits++;
-      if (pending && (no_due || (swept && !aged))) begin
+      // A probe decided in n - 1 or n - 2 holds back a start by the sweep.
+      in_flight = visit_done || (probes_in_flight.size() > 0 && probes_in_flight[0].visit_cycle <= n);
+      if (pending && (no_due || (swept && !in_flight))) begin
         for (int i = 0; i < SESSIONS; i++)
           if (status[i] != STATUS_OFF)
             set_due(i, 1'b1);
@@ -712,16 +713,14 @@ package sbfd_model_pkg;
       status[s] = STATUS_UP0;
     endfunction
 
-    function void finish_probe(visit_t v, longint n, output bit aged);
+    function void finish_probe(visit_t v, longint n);
       int      s;
       probe_t  p;
       report_t rep;
       logic [7:0] mult;
       s = v.session;
-      aged = 1'b0;
       if (config_between(s, v.visit_cycle - 1, v.visit_cycle + 1))
         return;
-      aged = 1'b1;
       mult = contexts[s][15:8];
       p.fields.slice   = id[2:0];
       p.fields.session = s;

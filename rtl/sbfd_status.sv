@@ -313,7 +313,7 @@ module sbfd_status
   // cycle. The start is registered and its marks are stored a cycle later,
   // forwarded to every read like any other operation. A sweep clear cannot
   // meet a start, since it clears a due bit that is still set at the start
-  // and the sweep's own start waits out an aged operation.
+  // and the sweep's own start waits until no probe is in flight.
   assign round_start = round_pending & (all_clear | round_swept);
 
   // ---------------------------------------------------------------- checks

@@ -200,12 +200,24 @@ module sbfd_sweep
   // A full pass of visits with no due session left unprobed has probed every
   // session of the last round. Configurations set due bits too, so this,
   // not the all-clear alone, lets the next round start while they go on.
-  // A start waits out an aged operation in its own cycle, since the array
-  // applies the age after the start's marks.
+  // A start waits until no probe decided before it is still to be aged,
+  // since that age would clear the new round's mark of its session.
   localparam int SWEPT_BITS = $clog2(SESSIONS + 1);
 
   logic [SWEPT_BITS-1:0] swept_visits;
   logic                  unprobed;
+  logic                  probe_first;
+  logic                  probe_second;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      probe_first  <= 1'b0;
+      probe_second <= 1'b0;
+    end else begin
+      probe_first  <= probe;
+      probe_second <= probe_first;
+    end
+  end
 
   assign unprobed = ~rst & position[0] & decision_due & (decision_status != STATUS_OFF) & ~probe;
 
@@ -217,7 +229,7 @@ module sbfd_sweep
     end
   end
 
-  assign round_swept = (swept_visits == SWEPT_BITS'(SESSIONS)) & ~commit;
+  assign round_swept = (swept_visits == SWEPT_BITS'(SESSIONS)) & ~probe_first & ~probe_second;
 
   // ---------------------------------------------------------------- checks
   a_pass_whole_banks : assert property (@(posedge clk) (SESSIONS % 4) == 0);
