@@ -265,9 +265,9 @@ The release of ``core_rst_n`` is exact. With e1 the first rising edge of
 ``core_clk`` at which it is 1, the band leaves reset at e4 and the slices
 begin their cycle 0 at e7, all slices together. The link stage's reset
 register takes the place of the band's second slice reset stage for slices
-4 to 7, so these edges hold for every slice. The header outputs and
-``desc_valid`` are 0 during a core reset, and the register port's ready
-outputs are 0 during a register reset.
+4 to 7, so these edges hold for every slice. The header outputs' ``valid``
+bits and ``desc_valid`` are 0 during a core reset, and the register port's
+ready outputs are 0 during a register reset.
 
 6 Test
 ======

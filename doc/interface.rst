@@ -88,7 +88,8 @@ Bits       Width Field
 ========== ===== ==========================================================
 127:125    3     slice
 124:115    10    session
-114:112    3     flags: bit 112 is set when the session was down at issue
+114:112    3     flags: bit 112 is set when the session was down at issue,
+                 bits 114:113 are 0
 111:80     32    your discriminator (the context's reflector discriminator)
 79:64      16    segment list index
 63:48      16    sequence number
@@ -131,14 +132,15 @@ Port                Dir   Width
 =================== ===== =====================================
 
 The slave serves one transaction at a time. A write needs both its address
-and its data; the two may arrive in either order or together. When a read
-and a write are both waiting while the slave is idle, the write is served
-first. A read that starts after a write's response has been given returns
-the value written. Responses are OKAY (0) or SLVERR (2). SLVERR is given for
-an address that is not mapped, a write with any ``s_axi_wstrb`` bit 0 (the
-write changes nothing), a session configuration that is rejected, and any
-access that needs the core domain while the core domain is in reset. The
-read data of an SLVERR response is 0.
+and its data; the two may arrive in either order or together. When a read and
+a write are both waiting while the slave is idle, the write is served first.
+A write is waiting once its address or its data is valid. A read that starts
+after a write's response has been given returns the value written. Responses
+are OKAY (0) or SLVERR (2). SLVERR is given for an address that is not
+mapped, a write with any ``s_axi_wstrb`` bit 0 (the write changes nothing), a
+session configuration that is rejected, and any access that needs the core
+domain while the core domain is in reset. The read data of an SLVERR response
+is 0.
 
 1.5 Time of day
 ---------------
@@ -273,10 +275,10 @@ and each slice's own register of ``rst_n`` holds 1 from e7. The bridge takes
 no access from the register slave until e7, so the slave passes its first
 access on at the first ``axi_clk`` edge after e7, which is e8 or e9. The
 bridge then drives ``cfg_req_valid`` at e9 or e10, and the request reaches
-the slices' pins at e10 or e11. An access that is ready from e5 to e7 waits
-in the slave and completes, and this holds for the band's own registers as
-well. An access that finds the core domain in reset gets SLVERR (section
-1.4).
+the slices' pins at e10 or e11. An access that needs the core domain and
+that the slave takes at e2 or earlier gets SLVERR (section 1.4). One taken at
+e3 or later waits in the slave and completes, and this holds for the band's
+own registers as well.
 
 2.2 Descriptor and report links
 -------------------------------
@@ -375,7 +377,8 @@ Offset    Name           Type  Description
 0x14      REPORT_HI      RO    head report, word 1; the read removes the head
 0x18      TIME_LO        RO    core copy of the time, low word; the read holds
                                the high word for TIME_HI
-0x1C      TIME_HI        RO    high word held by the last TIME_LO read
+0x1C      TIME_HI        RO    high word held by the last TIME_LO read; 0 until
+                               the first TIME_LO read after a core reset
 ========= ============== ===== ==========================================================
 
 A read of REPORT_HI with an empty FIFO returns 0 and removes nothing. Counters
@@ -395,7 +398,9 @@ Offset          Name             Type  Description
 0x004           DISC_PREFIX      RW    [18:0] prefix of this engine's discriminators
 0x008           INTERVAL         RW    cycles between probe rounds; 0 stops rounds
 0x00C           SLICE_INFO       RO    [2:0] slice_id, [31:16] sessions per slice
-0x040           HEADERS          RO    headers received with valid set
+0x040           HEADERS          RO    headers received with valid set; one applied
+                                       in cycle m is counted when ``rst_n`` was 1
+                                       in m - 1 and m
 0x044           REFLECTED        RO    requests reflected
 0x048           REPLIES          RO    replies classified for this slice
 0x04C           ACCEPTED         RO    replies accepted
@@ -408,22 +413,27 @@ Offset          Name             Type  Description
 0x104 + 8i      REFLECTOR_VALID  RW    entry i: [0] entry valid; reset 0
 0x1000 + 4s     STATUS           RO    session s: [2:0] status code,
                                        s below ``SESSIONS`` (448)
-0x2000 + 8s     CONTEXT_DISC     RW    session s: reflector discriminator
+0x2000 + 8s     CONTEXT_DISC     RW    session s: reflector discriminator,
+                                       s below ``SESSIONS``
 0x2004 + 8s     CONTEXT_CONFIG   RW    session s: [31:16] segment list index,
-                                       [15:8] detect multiplier, [7:0] flags
+                                       [15:8] detect multiplier, [7:0] flags,
+                                       s below ``SESSIONS``
 =============== ================ ===== ===============================================
 
-Other offsets in the window give SLVERR. Reset values are 0 except where the
-table says otherwise; the reflector table and CTRL are reset, the context
-words are in SRAM and are not.
+Other offsets in the window, those of a session s at or above ``SESSIONS``
+among them, give SLVERR. Reset values are 0 except where the table says
+otherwise; the reflector table and CTRL are reset, the context words are in
+SRAM and are not. Bits outside a register's fields read 0, and writes to them
+are ignored.
 
 3.4 Session configuration
 -------------------------
 
 A write of CONTEXT_DISC goes to a staging register of the slice, whatever the
-session in its address. A write of CONTEXT_CONFIG for session s writes the
-staging register and the written word into session s's context, and applies
-the operation *configured* to session s (specification, section 7):
+session in its address. The staging register is reset to 0. A write of
+CONTEXT_CONFIG for session s writes the staging register and the written word
+into session s's context, and applies the operation *configured* to session s
+(specification, section 7):
 
 - With flags bit 0 set (enable), the detect multiplier must be 1 to 5. The
   session's transmit record is made invalid, its status becomes down (1) and
@@ -438,11 +448,13 @@ the operation *configured* to session s (specification, section 7):
 A read of CONTEXT_DISC or CONTEXT_CONFIG returns the context word from the
 SRAM when the session is configured, and 0 when it is not.
 
-Let R be the cycle in which a write's request is on the slice's pins
-(section 2.1). A write of CONTEXT_CONFIG writes its *configured* operation in
-cycle R + 4, or in R + 5 when R + 4 is the reserved cycle of the session's
-bank (specification, section 6.2). A write of any other register acts in
-cycle R + 2, and the register holds the new value from R + 3.
+Let R be the cycle in which a request is on the slice's pins (section 2.1). A
+write of CONTEXT_CONFIG takes the session's bank and writes its *configured*
+operation in cycle R + 4, or in R + 5 when R + 4 is the reserved cycle of the
+session's bank (specification, section 6.2). A read of CONTEXT_DISC or
+CONTEXT_CONFIG takes the bank in the same cycle, R + 4 or R + 5, whether or
+not the session is configured. A write of any other register acts in cycle
+R + 2, and the register holds the new value from R + 3.
 
 3.5 Reports
 -----------
@@ -505,9 +517,10 @@ Core reset alone                         headers, descriptors and reports in the
 ======================================== ============================================================
 
 A write of INTERVAL meets the round timer when it acts (section 3.4) in the
-cycle in which the timer reaches INTERVAL (specification, section 8.1). The
-write wins. The timer returns to 0 and no round is marked pending in that
-cycle, so the next round is marked when the timer reaches the new value. A
-round that was already pending stays pending. A write that acts one cycle
-later finds the round already marked, and one that acts a cycle earlier
-restarts the timer before it reaches INTERVAL.
+cycle in which the timer stands at INTERVAL - 1 and marks a round
+(specification, section 8.1). The write wins. The timer returns to 0 and no
+round is marked pending in that cycle, so the next round is marked when the
+timer next stands at the new INTERVAL - 1. A round that was already pending
+stays pending. A write that acts one cycle later finds the round already
+marked, and one that acts a cycle earlier restarts the timer before it marks
+the round.

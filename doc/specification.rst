@@ -284,14 +284,17 @@ issues a probe.
 8.1 Rounds
 ----------
 
-INTERVAL sets the cycles between probe rounds. A timer counts cycles while
-INTERVAL is not 0; when it reaches INTERVAL it returns to 0 and marks a round
-pending. A write of INTERVAL returns the timer to 0. A pending round starts in
-the first cycle in which no due bit of the slice is set: at the end of that
-cycle the due bit of every configured session is set, and the round is no
-longer pending. A round therefore starts only after every session of the
-previous round has been probed, so no session can be passed over for ever
-while others are probed again.
+INTERVAL sets the cycles between probe rounds. While INTERVAL is not 0, a
+timer counts from 0 to INTERVAL - 1. In the cycle in which it stands at
+INTERVAL - 1 it marks a round pending and returns to 0, so a round is marked
+every INTERVAL cycles. A write of INTERVAL returns the timer to 0. A round
+marked pending in cycle t can start from cycle t + 1, and a mark made in the
+cycle in which a round starts stays pending. A pending round starts in the
+first cycle in which no due bit of the slice is set: at the end of that cycle
+the due bit of every configured session is set, and the round is no longer
+pending. A round therefore starts only after every session of the previous
+round has been probed, so no session can be passed over for ever while others
+are probed again.
 
 8.2 Visits
 ----------
@@ -307,8 +310,9 @@ A - 1 from the status and due bit as they stand in that cycle:
   DEFERRED. Room means fewer than four descriptors held or committed at the
   start of cycle A - 1. A descriptor leaving the FIFO in that cycle frees
   nothing yet, and a probe cancelled in that cycle still counts. A deferred
-  session keeps its due bit and is visited again on the
-  next pass. A deferral neither ages the session nor counts a miss.
+  session keeps its due bit and is visited again on the next pass. A
+  deferral neither ages the session nor counts a miss. DEFERRED counts it in
+  cycle A - 1, even when a configuration in A - 1 to A + 1 meets the visit.
 - Otherwise nothing happens.
 
 A probe reads the session's context in cycle A. At the end of cycle A + 1 the
@@ -410,12 +414,14 @@ register is loaded again only after the return toggle matches, so it is
 stable whenever the core side loads it. The synchronizer flip-flops and the
 holding register have no reset, so a reset of one side alone never shows the
 other side a false change, and the core copy keeps its value through a
-time-of-day reset. That reset clears only the capture side's toggle. The core copy is refreshed about every 6 ``tod_clk`` cycles (19 ns),
-which is its resolution. It is broadcast to every slice as ``time_now``
-through two registers, the band's broadcast register and a second one in
-the band for slices 0 to 3 or in the link stage for slices 4 to 7. Every
-slice sees the core copy two cycles late, so stamps taken in one cycle are
-equal across pipes.
+time-of-day reset. That reset clears only the capture side's toggle. The
+handshake refreshes the core copy every 3 to 4 ``tod_clk`` cycles (9.6 to
+12.8 ns), which is its resolution. With ``tod_clk`` at 312.5 MHz and
+``core_clk`` at 1.35 GHz it is every 3 cycles. It is broadcast to every slice
+as ``time_now`` through two registers, the band's broadcast register and a
+second one in the band for slices 0 to 3 or in the link stage for slices
+4 to 7. Every slice sees the core copy two cycles late, so stamps taken in
+one cycle are equal across pipes.
 
 12 Resets
 =========
@@ -441,6 +447,10 @@ of every slice (section 2.3) begins at e7. Assertion clears the synchronizer
 at once, so the slices' ``rst_n`` falls at the fourth edge after
 ``core_rst_n`` falls, and ``desc_valid`` falls at the third.
 
+``axi_rst_n`` clears the register slave at the third ``axi_clk`` edge after
+it falls, and the slave's ready and valid outputs are 0 from the second. The
+slave leaves reset at the fourth ``axi_clk`` edge at which ``axi_rst_n`` is 1.
+
 The minimum length of each reset, and the effect of each reset alone, are
 given in the following table.
 
@@ -462,9 +472,9 @@ Reset           Minimum length  Effect of that reset alone
 =============== =============== ==============================================
 
 No port accepts a transfer while the logic behind it is in reset: the header
-outputs and ``desc_valid`` are 0 during a core reset, from the edges given
-above, and the register port's
-ready outputs are 0 during a register reset.
+outputs' ``valid`` bits and ``desc_valid`` are 0 during a core reset, from
+the edges given above, and the register port's ready outputs are 0 during a
+register reset.
 
 13 Floorplan
 ============
