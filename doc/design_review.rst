@@ -66,9 +66,10 @@ Row  Failing case                               Severity Fix                    
 ==== ========================================== ======== ====================================== ==============================
 R10  With every session up and the descriptor   serious  A due bit for each session, cleared    ``oversubscribed``: every
      port oversubscribed, round-robin frees a            when its probe is issued; a round      session up, interval of one
-     place every eight cycles and the same               sets the bits only when all are        pass, ``desc_ready`` 1; every
-     quarter of the sessions wins every pass.            clear.                                 session probed in bounded
-                                                                                                passes
+     place every eight cycles and the same               sets the bits once all are clear, or   pass, ``desc_ready`` 1; every
+     quarter of the sessions wins every pass.            once every session has been visited    session probed in bounded
+                                                         since the last round with none left    passes
+                                                         due and unprobed.
 R11  A single check queue loses five replies in serious  One check queue for each bank, issue   ``bank_stream`` and
      sixteen when replies arrive in session              oldest first from any bank that is     ``oversubscribed``: replies
      order while the sweep uses every reserved           not reserved; loss only under a        in session order lose none

@@ -437,8 +437,9 @@ into session s's context, and applies the operation *configured* to session s
 
 - With flags bit 0 set (enable), the detect multiplier must be 1 to 5. The
   session's transmit record is made invalid, its status becomes down (1) and
-  its due bit is set. Any probe record of session s still in the write buffer
-  is discarded, and any check or probe of session s in flight is cancelled.
+  its due bit is set, which holds back no round (specification,
+  section 8.1). Any probe record of session s still in the write buffer is
+  discarded, and any check or probe of session s in flight is cancelled.
 - With flags bit 0 clear, the status becomes not configured (0) and the due
   bit is cleared. The context is written, and a check or probe in flight is
   cancelled in the same way.
@@ -513,7 +514,8 @@ AXI reset with a core access in flight   the core access completes, its response
 Time-of-day reset alone                  ``time_now`` holds its last value and resumes within 16
                                          ``tod_clk`` cycles of the release
 Core reset alone                         headers, descriptors and reports in the core domain are
-                                         lost; ``time_now`` restarts from the next sample
+                                         lost; ``time_now`` and TIME_LO read 0 until the first
+                                         sample after the release (specification, section 11)
 ======================================== ============================================================
 
 A write of INTERVAL meets the round timer when it acts (section 3.4) in the

@@ -270,9 +270,11 @@ configured          configuration      enable: down; disable: not configured
 =================== ================== ========================================
 
 When operations on one session are written in the same cycle, they apply in
-the order reply accepted, aged, configured. A round that starts in the cycle
-of a configuration marks the sessions as that configuration leaves them. So a session whose probe is
-issued in the cycle in which a reply is accepted is left up with m = 1.
+the order reply accepted, aged, configured. So a session whose probe is
+issued in the cycle in which a reply is accepted is left up with m = 1. A
+round that starts in the cycle of a configuration marks the sessions as that
+configuration leaves them. A round never starts in the cycle of an aged
+operation (section 8.1).
 
 With a detect multiplier of d, a session that gets no replies is declared
 down at the sweep visit after its d-th unanswered probe, and that visit also
@@ -289,12 +291,32 @@ timer counts from 0 to INTERVAL - 1. In the cycle in which it stands at
 INTERVAL - 1 it marks a round pending and returns to 0, so a round is marked
 every INTERVAL cycles. A write of INTERVAL returns the timer to 0. A round
 marked pending in cycle t can start from cycle t + 1, and a mark made in the
-cycle in which a round starts stays pending. A pending round starts in the
-first cycle in which no due bit of the slice is set: at the end of that cycle
-the due bit of every configured session is set, and the round is no longer
-pending. A round therefore starts only after every session of the previous
-round has been probed, so no session can be passed over for ever while others
-are probed again.
+cycle in which a round starts stays pending.
+
+The sweep counts the visits decided since the last round start, one in each
+decision cycle A - 1 (section 8.2). A visit that finds a configured session
+due and issues no probe, because CTRL sweep enable is 0 or the descriptor
+FIFO has no room, returns the count to 0. A probe that a configuration
+cancels does not. The count stops at ``SESSIONS`` and is 0 after reset.
+
+A pending round starts in the first cycle in which no due bit of the slice is
+set, or in which the count stands at ``SESSIONS`` and no *aged* operation is
+written, since an aged operation would clear the new mark of its session. At
+the end of that cycle the due bit of every configured session is set, the
+count returns to 0 and the round is no longer pending. A decision taken in
+the cycle of a round start is not counted, since it saw the due bits as they
+stood before the round's marks.
+
+A count at ``SESSIONS`` means that every session has been visited since the
+last round start, and that each one found due was probed. A round therefore
+starts only after every session that the previous round marked has been
+probed or configured again, so no session can be passed over for ever while
+others are probed again.
+
+A configuration sets or clears its session's due bit (interface,
+section 3.4) but holds back no round. A session enabled after a round start
+is due because of its configuration, not because of the round, and
+configuration writes at any rate cannot stop the rounds.
 
 8.2 Visits
 ----------
@@ -411,17 +433,26 @@ the core domain by a toggle and its two-stage synchronizer. The core side
 loads the holding register's value into its copy when the synchronized toggle
 changes, and returns the toggle through a second synchronizer. The holding
 register is loaded again only after the return toggle matches, so it is
-stable whenever the core side loads it. The synchronizer flip-flops and the
-holding register have no reset, so a reset of one side alone never shows the
-other side a false change, and the core copy keeps its value through a
-time-of-day reset. That reset clears only the capture side's toggle. The
-handshake refreshes the core copy every 3 to 4 ``tod_clk`` cycles (9.6 to
-12.8 ns), which is its resolution. With ``tod_clk`` at 312.5 MHz and
-``core_clk`` at 1.35 GHz it is every 3 cycles. It is broadcast to every slice
-as ``time_now`` through two registers, the band's broadcast register and a
-second one in the band for slices 0 to 3 or in the link stage for slices
-4 to 7. Every slice sees the core copy two cycles late, so stamps taken in
-one cycle are equal across pipes.
+stable whenever the core side loads it. The handshake refreshes the core copy
+every 3 to 4 ``tod_clk`` cycles (9.6 to 12.8 ns), which is its resolution.
+With ``tod_clk`` at 312.5 MHz and ``core_clk`` at 1.35 GHz it is every 3
+cycles.
+
+The core copy is broadcast to every slice as ``time_now`` through two
+registers, the band's broadcast register and a second one in the band for
+slices 0 to 3 or in the link stage for slices 4 to 7. Every slice sees the
+core copy two cycles late, so stamps taken in one cycle are equal across
+pipes.
+
+The synchronizer flip-flops and the holding register have no reset, so a
+reset of one side alone never shows the other side a false change. A
+time-of-day reset clears only the capture side's toggle, and the core copy
+keeps its value through it. A core reset clears the core copy, while the core
+side keeps following the handshake without loading. The core copy (read as
+TIME_LO) and ``time_now`` are therefore 0 from a core reset until the first
+sample after the release. The core copy loads that sample within 4
+``tod_clk`` cycles (12.8 ns) of e1 (section 12), and the sample was captured
+at most one handshake before.
 
 12 Resets
 =========
