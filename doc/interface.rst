@@ -495,8 +495,8 @@ Two status operations on one session,    applied in the order reply accepted, th
 one cycle                                configured
 Status operations in consecutive cycles  each applies to the value that the earlier ones left (no
                                          operation is lost)
-Configuration of a session with a check  the check is rejected and the probe is not issued; its due
-or probe of it in flight                 bit stays set
+Configuration of a session with a check  the check is rejected and the probe is not issued; an
+or probe of it in flight                 enable leaves its due bit set and a disable clears it
 Matcher and configuration on one bank    configuration goes first
 Matcher, sweep and write buffer on one   in the bank's reserved cycle the sweep and the write buffer;
 bank                                     the matcher waits

@@ -300,9 +300,10 @@ FIFO has no room, returns the count to 0. A probe that a configuration
 cancels does not. The count stops at ``SESSIONS`` and is 0 after reset.
 
 A pending round starts in the first cycle in which no due bit of the slice is
-set, or in which the count stands at ``SESSIONS`` and no *aged* operation is
-written, since an aged operation would clear the new mark of its session. At
-the end of that cycle the due bit of every configured session is set, the
+set, or in which the count stands at ``SESSIONS`` and neither of the two
+cycles before it issued a probe, cancelled later or not. The *aged*
+operation of such a probe would otherwise clear the new mark of its
+session. At the end of that cycle the due bit of every configured session is set, the
 count returns to 0 and the round is no longer pending. A decision taken in
 the cycle of a round start is not counted, since it saw the due bits as they
 stood before the round's marks.
