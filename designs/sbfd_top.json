@@ -89,9 +89,7 @@
       "+test=oversubscribed +seed=1",
       "+test=rounds +seed=1",
       "+test=stage +seed=1",
-      "+test=interval +seed=1",
-      "+test=round_config +seed=1",
-      "+test=tod_reset +seed=1"
+      "+test=interval +seed=1"
     ]
   },
   "spec": "doc/specification.rst",

@@ -2706,6 +2706,10 @@ module sbfd_tb;
     access_at_reset_end_cases();
     bring_up();
     settle_and_check();
+
+    // The reflected stamps are held to the fresh age from here to the end,
+    // so this phase comes after every time-of-day reset of the run.
+    time_after_core_resets();
   endtask
 
   // ==========================================================================
@@ -2825,6 +2829,189 @@ module sbfd_tb;
     core_reset();
     note($sformatf("register access at the end of a core reset: %0d of 18 cases hung",
                    reset_access_failures));
+  endtask
+
+  // ==========================================================================
+  // Resets run, last phase: time of day after a core reset
+  // ==========================================================================
+  // Each case holds the core reset for a number of cycles with every clock
+  // running, and reads the core copy of the time from the cycle after the
+  // release: TIME_LO, TIME_HI, seven more TIME_LO and TIME_HI again, or in a
+  // dense case nine TIME_LO and then TIME_HI. The first read waits in the
+  // register slave until the core domain is out of reset (interface,
+  // section 2.1). Until the copy holds a sample taken after the release it
+  // reads 0, and from then on a sample no older than TIME_AGE_NS that never
+  // runs back.
+  localparam int TIME_READS = 10;
+
+  longint first_time_tod_cycles = -NEVER;
+
+  // Reads on the port directly, so that a read can be presented in any
+  // cycle. hand is the bench cycle that follows the address handshake's
+  // edge, and seen the time at which the response is first seen.
+  task automatic direct_read(input logic [17:0] addr, output logic [31:0] data,
+                             output logic [1:0] resp, output longint hand, output real seen);
+    longint start;
+    start = cyc;
+    s_axi_araddr  = addr;
+    s_axi_arvalid = 1'b1;
+    hand = -1;
+    while (hand < 0 && cyc - start < 400) begin
+      if (axi_clk === 1'b0 && s_axi_arready === 1'b1)
+        hand = cyc + 1;
+      wait_cycles(1);
+    end
+    s_axi_arvalid = 1'b0;
+    data = '0;
+    resp = 2'b11;
+    seen = -1.0;
+    while (hand >= 0 && seen < 0.0 && cyc - start < 400) begin
+      if (s_axi_rvalid === 1'b1) begin
+        data = s_axi_rdata;
+        resp = s_axi_rresp;
+        seen = $realtime;
+      end
+      wait_cycles(1);
+    end
+    while (s_axi_rvalid === 1'b1 && cyc - start < 400)
+      wait_cycles(1);
+    if (seen < 0.0)
+      fail($sformatf("read of %h presented in cycle %0d was not answered", addr, start));
+  endtask
+
+  task automatic tod_reset_case(int length, bit dense, int offset = -1);
+    logic [17:0] addr [TIME_READS];
+    logic [31:0] data [TIME_READS];
+    logic [1:0]  resp [TIME_READS];
+    longint      hand [TIME_READS];
+    real         seen [TIME_READS];
+    real         release_time;
+    longint      release_sample;
+    longint      number;
+    longint      first_number;
+    int          first_read;
+    logic [63:0] value;
+    logic [63:0] previous;
+    logic [31:0] high;
+    real         age;
+    string       what;
+    string       ages;
+    bit          exact;
+
+    // reset with the traffic running
+    fill_mode = 2;
+    wait_cycles(1);
+    core_reset_assert();
+    wait_cycles(length);
+    if (offset >= 0) begin
+      @(posedge tod_clk);
+      wait_cycles(offset + 1);
+    end
+    core_reset_release();
+    release_time = $realtime;
+    release_sample = tod_samples;
+    fork
+      forget_old_epoch();
+      begin
+        wait_cycles(1);
+        for (int i = 0; i < TIME_READS + dynamic_zero; i++) begin
+          addr[i] = ((i == 1 && !dense) || i == TIME_READS - 1) ? BAND_TIME_HI : BAND_TIME_LO;
+          direct_read(addr[i], data[i], resp[i], hand[i], seen[i]);
+        end
+      end
+    join
+
+    // 0 until a sample arrives, then fresh samples in order; TIME_HI from
+    // the TIME_LO read before it
+    previous = '0;
+    high = '0;
+    first_read = -1;
+    first_number = -1;
+    ages = "";
+    for (int i = 0; i < TIME_READS + dynamic_zero; i++) begin
+      what = $sformatf("%s after a core reset of %0d cycles, handshake at e%0d",
+                       (addr[i] == BAND_TIME_LO) ? "TIME_LO" : "TIME_HI", length, hand[i] - core_rise);
+      if (resp[i] !== 2'b00) begin
+        fail($sformatf("%s: response %0d", what, resp[i]));
+        continue;
+      end
+      if (addr[i] == BAND_TIME_HI) begin
+        if (data[i] !== high)
+          fail($sformatf("%s: %h, where the TIME_LO read before it gives %h", what, data[i], high));
+        continue;
+      end
+      if (data[i] === 32'd0) begin
+        if (first_read >= 0)
+          fail($sformatf("%s: 0 after the time %h_%h", what, previous[63:32], previous[31:0]));
+        high = '0;
+        ages = {ages, " 0"};
+        continue;
+      end
+      age = check_time_age(what, {32'd0, data[i]}, 32, seen[i]);
+      ages = $sformatf("%s %0.1f", ages, age);
+      number = time_sample_match({32'd0, data[i]}, 32, seen[i]);
+      if (number < 0)
+        continue;
+      value = tod_sample_value[number % TOD_RING];
+      high = value[63:32];
+      if (first_read >= 0 && value < previous)
+        fail($sformatf("%s: %h_%h runs back from %h_%h", what, value[63:32], value[31:0],
+                       previous[63:32], previous[31:0]));
+      previous = value;
+      if (first_read < 0) begin
+        first_read = i;
+        first_number = number;
+      end
+    end
+
+    // The copy takes a capture within three core edges, before the next
+    // tod_clk edge, so the capture of the first time read gives the tod_clk
+    // cycle in which the copy first holds a time after the release. That
+    // holds when the copy cannot have taken an earlier capture unseen: the
+    // time is in the first read, or in a TIME_LO read right after one that
+    // gave 0, since two such reads are closer than the shortest refresh.
+    if (first_read < 0)
+      fail($sformatf("no time read after a core reset of %0d cycles", length));
+    else begin
+      exact = first_read == 0 || addr[first_read - 1] == BAND_TIME_LO;
+      if (exact && first_number - release_sample + 1 > first_time_tod_cycles)
+        first_time_tod_cycles = first_number - release_sample + 1;
+      what = exact ? "" : " or later";
+      note($sformatf("core reset of %0d cycles: first time in read %0d at e%0d, captured at tod_clk edge %0d from the release%s; ages in ns:%s",
+                     length, first_read, hand[first_read] - core_rise,
+                     first_number - release_sample + 1, what, ages));
+    end
+  endtask
+
+  task automatic time_after_core_resets();
+    bring_up();
+    for (int k = 0; k < 8 + dynamic_zero; k++) begin
+      configure(k, 20 + k, session_disc(k, 20 + k), config_word(3, 1'b1, 16'(k)), 1'b0);
+      peer_answers[k][20 + k] = -1;
+    end
+    fill_mode = 2;
+    start_sweep();
+    run_for(2 * PASS_CYCLES + 200);
+
+    // Once the slices reflect again, every stamp is held to the same age.
+    for (int i = 0; i < 2 + dynamic_zero; i++) begin
+      tod_reset_case((i == 0) ? 4000 : 3000, 1'b0);
+      fresh_time_from = cyc;
+      bring_up();
+      run_for(PASS_CYCLES / 2);
+    end
+
+    // Minimum resets released at each core cycle of about four tod_clk
+    // cycles from one of its edges, so that the release falls at every
+    // point of the refresh, and each at three phases of the two clocks.
+    for (int i = 0; i < 48 + dynamic_zero; i++) begin
+      tod_reset_case(16, 1'b1, i % 16);
+      wait_cycles(40 + i / 16);
+    end
+    bring_up();
+    run_for(PASS_CYCLES / 2);
+    $display("FIGURE time_after_core_reset_tod_cycles %0d", first_time_tod_cycles);
+    settle_and_check();
   endtask
 
   // ==========================================================================
@@ -3221,6 +3408,175 @@ module sbfd_tb;
       check_status(k, 29 * s + 3);
     note($sformatf("rounds: %0d rounds, sequence at %0d", round_firsts.size(), models[k].seq_next));
     settle_and_check();
+
+    rounds_under_enables();
+  endtask
+
+  // ==========================================================================
+  // Rounds run, last phase: rounds while sessions are being enabled
+  // ==========================================================================
+  // One slice probes sessions 0 to 63 at INTERVAL 1, and from its third pass
+  // on a further session is enabled every 621 cycles, about 780 cycles ahead
+  // of its visit, so some due bit is always set and the rounds after the
+  // first few are started by the sweep's count (specification, section 8.1).
+  // At INTERVAL 1 a round is pending in every cycle. No probe is deferred,
+  // since the slice issues at most one probe every two cycles and the port
+  // takes one a cycle, so no visit returns the count to 0 and the count
+  // reaches SESSIONS one pass after each start. The first rounds start when
+  // the due bits clear after session 63's probe, so the last decision before
+  // every start is that of session 64. Session 64 is never enabled, so no
+  // probe is in flight when the count reaches SESSIONS and each start comes
+  // exactly one pass after the one before. Every session is probed at its
+  // first visit after each start, so two probes of a configured session are
+  // one pass apart, and the 16 cycles cover the path from a visit to the
+  // port. A session probed only in every second pass fails.
+  //
+  // A start that waits for a probe in flight moves past the next visit, and
+  // the rule then leaves that session, probed just after the last start,
+  // for a further pass. An enable of session 64 would cause this, so the
+  // run fails if its schedule ever reaches that session.
+  localparam int          ENABLE_SLICE  = 0;
+  localparam int          ENABLE_PERIOD = 621;
+  localparam int          ENABLE_AHEAD  = 780;
+  localparam logic [31:0] ENABLE_DISC   = 32'hE4AB_1E00;
+  localparam longint      PROBE_BOUND   = PASS_CYCLES + 16;
+
+  bit     probe_watched [SESSIONS];
+  longint probe_watch_from [SESSIONS];
+  int     probes_before_watch [SESSIONS];
+  bit     probe_overdue [SESSIONS];
+
+  // Start of the current window of session s: its last probe, or the cycle
+  // from which it must be probed.
+  function automatic longint probe_window_start(int k, int s);
+    if (probe_count[k][s] > 0 && last_probe_cycle[k][s] > probe_watch_from[s])
+      return last_probe_cycle[k][s];
+    return probe_watch_from[s];
+  endfunction
+
+  function automatic void check_probe_windows(int k);
+    longint start;
+    for (int s = 0; s < SESSIONS; s++)
+      if (probe_watched[s] && !probe_overdue[s]) begin
+        start = probe_window_start(k, s);
+        if (cyc - start > PROBE_BOUND) begin
+          probe_overdue[s] = 1'b1;
+          fail($sformatf("slice %0d session %0d not probed for %0d cycles since cycle %0d (%0d probes so far), at most %0d allowed",
+                         k, s, cyc - start, start, probe_count[k][s] - probes_before_watch[s],
+                         PROBE_BOUND));
+        end
+      end
+  endfunction
+
+  function automatic void watch_session(int s, longint from);
+    if (!probe_watched[s]) begin
+      probe_watched[s] = 1'b1;
+      probe_watch_from[s] = from;
+      probes_before_watch[s] = probe_count[ENABLE_SLICE][s];
+    end
+  endfunction
+
+  // Longest interval between two probes of a watched session, counted from
+  // the cycle in which its watch began.
+  function automatic longint longest_watched_gap(int k);
+    int     key;
+    longint when;
+    longint previous;
+    longint widest;
+    widest = 0;
+    for (int s = 0; s < SESSIONS; s++) begin
+      key = k * 1024 + s;
+      if (!probe_watched[s] || !probe_cycles.exists(key))
+        continue;
+      previous = probe_watch_from[s];
+      for (int i = 0; i < probe_cycles[key].size(); i++) begin
+        when = probe_cycles[key][i];
+        if (when > probe_watch_from[s]) begin
+          if (when - previous > widest)
+            widest = when - previous;
+          previous = when;
+        end
+      end
+    end
+    return widest;
+  endfunction
+
+  task automatic rounds_under_enables();
+    int     k;
+    int     s;
+    int     watched;
+    int     overdue;
+    bit     watching;
+    longint sweep_on;
+    longint next_enable;
+    longint stop;
+    longint target;
+    string  enabled;
+    k = ENABLE_SLICE;
+
+    // exact model again, from a core reset that clears every register
+    desc_mode = 0;
+    round_slice = -1;
+    for (int j = 0; j < 8 + dynamic_zero; j++)
+      models[j].exact_sweep = 1'b1;
+    core_reset();
+    wait_cycles(60);
+    fill_mode = 2;
+    for (int i = 0; i < SESSIONS + dynamic_zero; i++) begin
+      probe_watched[i] = 1'b0;
+      probe_overdue[i] = 1'b0;
+    end
+
+    // sessions 0 to 63 at multiplier 1, every other register at its reset value
+    write_ok(slice_addr(k, context_offset(0, 1'b0)), ENABLE_DISC);
+    for (int i = 0; i < 64 + dynamic_zero; i++)
+      write_ok(slice_addr(k, context_offset(i, 1'b1)), config_word(1, 1'b1, 16'(i)));
+    write_ok(slice_addr(k, REG_INTERVAL), 32'd1);
+    write_ok(slice_addr(k, REG_CTRL), {29'd0, CTRL_MATCH | CTRL_SWEEP});
+    sweep_on = last_write_cycle + CONFIG_LATENCY;
+    for (int i = 0; i < 64 + dynamic_zero; i++)
+      watch_session(i, sweep_on);
+
+    watching = 1'b1;
+    fork
+      while (watching) begin
+        wait_cycles(1);
+        if (watching)
+          check_probe_windows(k);
+      end
+    join_none
+
+    // One enable every ENABLE_PERIOD cycles of the session visited about
+    // ENABLE_AHEAD cycles after the write acts. Each due bit set so stays
+    // set until that visit, after the next enable.
+    next_enable = sweep_on + 2 * PASS_CYCLES;
+    stop = next_enable + 12000;
+    enabled = "";
+    while (next_enable < stop) begin
+      wait_until(next_enable);
+      target = cyc + 2 + CONFIG_LATENCY + ENABLE_AHEAD - cycle0;
+      s = (target % PASS_CYCLES) / 2;
+      if (s == 64)
+        fail("session 64 due for an enable, which would let a round start wait");
+      write_ok(slice_addr(k, context_offset(s, 1'b1)), config_word(1, 1'b1, 16'(s)));
+      watch_session(s, last_write_cycle + CONFIG_LATENCY);
+      enabled = $sformatf("%s %0d", enabled, s);
+      next_enable += ENABLE_PERIOD;
+    end
+    wait_until(stop);
+    check_probe_windows(k);
+    watching = 1'b0;
+
+    watched = 0;
+    overdue = 0;
+    for (int i = 0; i < SESSIONS + dynamic_zero; i++) begin
+      watched += probe_watched[i];
+      overdue += probe_overdue[i];
+    end
+    note($sformatf("enabled in turn:%s", enabled));
+    note($sformatf("%0d of %0d configured sessions went more than %0d cycles without a probe; longest gap between two probes of a session %0d cycles",
+                   overdue, watched, PROBE_BOUND, longest_watched_gap(k)));
+    settle_and_check();
   endtask
 
   // ==========================================================================
@@ -3519,309 +3875,6 @@ module sbfd_tb;
   endtask
 
   // ==========================================================================
-  // Run: rounds while sessions are being enabled
-  // ==========================================================================
-  // One slice probes sessions 0 to 63 at INTERVAL 1, and from its third pass
-  // on a further session is enabled every 621 cycles, about 780 cycles ahead
-  // of its visit. No probe is deferred here: the slice issues at most one
-  // probe every two cycles and the port takes one a cycle. So every session
-  // that a round marks is probed within a pass of the round's start, and the
-  // next round starts within a pass of it, once the sweep has passed every
-  // session (specification, section 8.1). Each configured session must
-  // therefore be probed at least once in every two passes. The bound adds
-  // the cycles from a visit to the port.
-  localparam int          ENABLE_SLICE  = 0;
-  localparam int          ENABLE_PERIOD = 621;
-  localparam int          ENABLE_AHEAD  = 780;
-  localparam logic [31:0] ENABLE_DISC   = 32'hE4AB_1E00;
-  localparam longint      PROBE_BOUND   = 2 * PASS_CYCLES + 16;
-
-  bit     probe_watched [SESSIONS];
-  longint probe_watch_from [SESSIONS];
-  bit     probe_overdue [SESSIONS];
-
-  // Start of the current window of session s: its last probe, or the cycle
-  // from which it must be probed.
-  function automatic longint probe_window_start(int k, int s);
-    if (probe_count[k][s] > 0 && last_probe_cycle[k][s] > probe_watch_from[s])
-      return last_probe_cycle[k][s];
-    return probe_watch_from[s];
-  endfunction
-
-  function automatic void check_probe_windows(int k);
-    longint start;
-    for (int s = 0; s < SESSIONS; s++)
-      if (probe_watched[s] && !probe_overdue[s]) begin
-        start = probe_window_start(k, s);
-        if (cyc - start > PROBE_BOUND) begin
-          probe_overdue[s] = 1'b1;
-          fail($sformatf("slice %0d session %0d not probed for %0d cycles since cycle %0d (%0d probes so far), at most %0d allowed",
-                         k, s, cyc - start, start, probe_count[k][s], PROBE_BOUND));
-        end
-      end
-  endfunction
-
-  function automatic void watch_session(int s, longint from);
-    if (!probe_watched[s]) begin
-      probe_watched[s] = 1'b1;
-      probe_watch_from[s] = from;
-    end
-  endfunction
-
-  task automatic test_round_config();
-    int     k;
-    int     s;
-    int     watched;
-    int     overdue;
-    bit     watching;
-    longint sweep_on;
-    longint next_enable;
-    longint stop;
-    longint target;
-    string  enabled;
-    k = ENABLE_SLICE;
-    power_up();
-    fill_mode = 2;
-    for (int i = 0; i < SESSIONS + dynamic_zero; i++) begin
-      probe_watched[i] = 1'b0;
-      probe_overdue[i] = 1'b0;
-    end
-
-    // sessions 0 to 63 at multiplier 1, every other register at its reset value
-    write_ok(slice_addr(k, context_offset(0, 1'b0)), ENABLE_DISC);
-    for (int i = 0; i < 64 + dynamic_zero; i++)
-      write_ok(slice_addr(k, context_offset(i, 1'b1)), config_word(1, 1'b1, 16'(i)));
-    write_ok(slice_addr(k, REG_INTERVAL), 32'd1);
-    write_ok(slice_addr(k, REG_CTRL), {29'd0, CTRL_MATCH | CTRL_SWEEP});
-    sweep_on = last_write_cycle + CONFIG_LATENCY;
-    for (int i = 0; i < 64 + dynamic_zero; i++)
-      watch_session(i, sweep_on);
-
-    watching = 1'b1;
-    fork
-      while (watching) begin
-        wait_cycles(1);
-        if (watching)
-          check_probe_windows(k);
-      end
-    join_none
-
-    // One enable every ENABLE_PERIOD cycles of the session visited about
-    // ENABLE_AHEAD cycles after the write acts. Each due bit set so stays
-    // set until that visit, after the next enable.
-    next_enable = sweep_on + 2 * PASS_CYCLES;
-    stop = next_enable + 12000;
-    enabled = "";
-    while (next_enable < stop) begin
-      wait_until(next_enable);
-      target = cyc + 2 + CONFIG_LATENCY + ENABLE_AHEAD - cycle0;
-      s = (target % PASS_CYCLES) / 2;
-      write_ok(slice_addr(k, context_offset(s, 1'b1)), config_word(1, 1'b1, 16'(s)));
-      watch_session(s, last_write_cycle + CONFIG_LATENCY);
-      enabled = $sformatf("%s %0d", enabled, s);
-      next_enable += ENABLE_PERIOD;
-    end
-    wait_until(stop);
-    check_probe_windows(k);
-    watching = 1'b0;
-
-    watched = 0;
-    overdue = 0;
-    for (int i = 0; i < SESSIONS + dynamic_zero; i++) begin
-      watched += probe_watched[i];
-      overdue += probe_overdue[i];
-    end
-    note($sformatf("enabled in turn:%s", enabled));
-    note($sformatf("%0d of %0d configured sessions went more than %0d cycles without a probe; longest gap between two probes of a session %0d cycles",
-                   overdue, watched, PROBE_BOUND, longest_gap));
-    settle_and_check();
-  endtask
-
-  // ==========================================================================
-  // Run: time of day after a core reset
-  // ==========================================================================
-  // Each case holds the core reset for a number of cycles with every clock
-  // running, and reads the core copy of the time from the cycle after the
-  // release: TIME_LO, TIME_HI, seven more TIME_LO and TIME_HI again, or in a
-  // dense case nine TIME_LO and then TIME_HI. The first read waits in the
-  // register slave until the core domain is out of reset (interface,
-  // section 2.1). Until the copy holds a sample taken after the release it
-  // reads 0, and from then on a sample no older than TIME_AGE_NS that never
-  // runs back.
-  localparam int TIME_READS = 10;
-
-  longint first_time_tod_cycles = -NEVER;
-
-  // Reads on the port directly, so that a read can be presented in any
-  // cycle. hand is the bench cycle that follows the address handshake's
-  // edge, and seen the time at which the response is first seen.
-  task automatic direct_read(input logic [17:0] addr, output logic [31:0] data,
-                             output logic [1:0] resp, output longint hand, output real seen);
-    longint start;
-    start = cyc;
-    s_axi_araddr  = addr;
-    s_axi_arvalid = 1'b1;
-    hand = -1;
-    while (hand < 0 && cyc - start < 400) begin
-      if (axi_clk === 1'b0 && s_axi_arready === 1'b1)
-        hand = cyc + 1;
-      wait_cycles(1);
-    end
-    s_axi_arvalid = 1'b0;
-    data = '0;
-    resp = 2'b11;
-    seen = -1.0;
-    while (hand >= 0 && seen < 0.0 && cyc - start < 400) begin
-      if (s_axi_rvalid === 1'b1) begin
-        data = s_axi_rdata;
-        resp = s_axi_rresp;
-        seen = $realtime;
-      end
-      wait_cycles(1);
-    end
-    while (s_axi_rvalid === 1'b1 && cyc - start < 400)
-      wait_cycles(1);
-    if (seen < 0.0)
-      fail($sformatf("read of %h presented in cycle %0d was not answered", addr, start));
-  endtask
-
-  task automatic tod_reset_case(int length, bit dense, int offset = -1);
-    logic [17:0] addr [TIME_READS];
-    logic [31:0] data [TIME_READS];
-    logic [1:0]  resp [TIME_READS];
-    longint      hand [TIME_READS];
-    real         seen [TIME_READS];
-    real         release_time;
-    longint      release_sample;
-    longint      number;
-    longint      first_number;
-    int          first_read;
-    logic [63:0] value;
-    logic [63:0] previous;
-    logic [31:0] high;
-    real         age;
-    string       what;
-    string       ages;
-    bit          exact;
-
-    // reset with the traffic running
-    fill_mode = 2;
-    wait_cycles(1);
-    core_reset_assert();
-    wait_cycles(length);
-    if (offset >= 0) begin
-      @(posedge tod_clk);
-      wait_cycles(offset + 1);
-    end
-    core_reset_release();
-    release_time = $realtime;
-    release_sample = tod_samples;
-    fork
-      forget_old_epoch();
-      begin
-        wait_cycles(1);
-        for (int i = 0; i < TIME_READS + dynamic_zero; i++) begin
-          addr[i] = ((i == 1 && !dense) || i == TIME_READS - 1) ? BAND_TIME_HI : BAND_TIME_LO;
-          direct_read(addr[i], data[i], resp[i], hand[i], seen[i]);
-        end
-      end
-    join
-
-    // 0 until a sample arrives, then fresh samples in order; TIME_HI from
-    // the TIME_LO read before it
-    previous = '0;
-    high = '0;
-    first_read = -1;
-    first_number = -1;
-    ages = "";
-    for (int i = 0; i < TIME_READS + dynamic_zero; i++) begin
-      what = $sformatf("%s after a core reset of %0d cycles, handshake at e%0d",
-                       (addr[i] == BAND_TIME_LO) ? "TIME_LO" : "TIME_HI", length, hand[i] - core_rise);
-      if (resp[i] !== 2'b00) begin
-        fail($sformatf("%s: response %0d", what, resp[i]));
-        continue;
-      end
-      if (addr[i] == BAND_TIME_HI) begin
-        if (data[i] !== high)
-          fail($sformatf("%s: %h, where the TIME_LO read before it gives %h", what, data[i], high));
-        continue;
-      end
-      if (data[i] === 32'd0) begin
-        if (first_read >= 0)
-          fail($sformatf("%s: 0 after the time %h_%h", what, previous[63:32], previous[31:0]));
-        high = '0;
-        ages = {ages, " 0"};
-        continue;
-      end
-      age = check_time_age(what, {32'd0, data[i]}, 32, seen[i]);
-      ages = $sformatf("%s %0.1f", ages, age);
-      number = time_sample_match({32'd0, data[i]}, 32, seen[i]);
-      if (number < 0)
-        continue;
-      value = tod_sample_value[number % TOD_RING];
-      high = value[63:32];
-      if (first_read >= 0 && value < previous)
-        fail($sformatf("%s: %h_%h runs back from %h_%h", what, value[63:32], value[31:0],
-                       previous[63:32], previous[31:0]));
-      previous = value;
-      if (first_read < 0) begin
-        first_read = i;
-        first_number = number;
-      end
-    end
-
-    // The copy takes a capture within three core edges, before the next
-    // tod_clk edge, so the capture of the first time read gives the tod_clk
-    // cycle in which the copy first holds a time after the release. That
-    // holds when the copy cannot have taken an earlier capture unseen: the
-    // time is in the first read, or in a TIME_LO read right after one that
-    // gave 0, since two such reads are closer than the shortest refresh.
-    if (first_read < 0)
-      fail($sformatf("no time read after a core reset of %0d cycles", length));
-    else begin
-      exact = first_read == 0 || addr[first_read - 1] == BAND_TIME_LO;
-      if (exact && first_number - release_sample + 1 > first_time_tod_cycles)
-        first_time_tod_cycles = first_number - release_sample + 1;
-      what = exact ? "" : " or later";
-      note($sformatf("core reset of %0d cycles: first time in read %0d at e%0d, captured at tod_clk edge %0d from the release%s; ages in ns:%s",
-                     length, first_read, hand[first_read] - core_rise,
-                     first_number - release_sample + 1, what, ages));
-    end
-  endtask
-
-  task automatic test_tod_reset();
-    power_up();
-    bring_up();
-    for (int k = 0; k < 8 + dynamic_zero; k++) begin
-      configure(k, 20 + k, session_disc(k, 20 + k), config_word(3, 1'b1, 16'(k)), 1'b0);
-      peer_answers[k][20 + k] = -1;
-    end
-    fill_mode = 2;
-    start_sweep();
-    run_for(2 * PASS_CYCLES + 200);
-
-    // Once the slices reflect again, every stamp is held to the same age.
-    for (int i = 0; i < 2 + dynamic_zero; i++) begin
-      tod_reset_case((i == 0) ? 4000 : 3000, 1'b0);
-      fresh_time_from = cyc;
-      bring_up();
-      run_for(PASS_CYCLES / 2);
-    end
-
-    // Minimum resets released at each core cycle of about four tod_clk
-    // cycles from one of its edges, so that the release falls at every
-    // point of the refresh, and each at three phases of the two clocks.
-    for (int i = 0; i < 48 + dynamic_zero; i++) begin
-      tod_reset_case(16, 1'b1, i % 16);
-      wait_cycles(40 + i / 16);
-    end
-    bring_up();
-    run_for(PASS_CYCLES / 2);
-    $display("FIGURE time_after_core_reset_tod_cycles %0d", first_time_tod_cycles);
-    settle_and_check();
-  endtask
-
-  // ==========================================================================
   // Main
   // ==========================================================================
   initial begin
@@ -3864,14 +3917,12 @@ module sbfd_tb;
       "records":        begin max_cycles = 30000;  test_records();        end
       "reports":        begin max_cycles = 60000;  test_reports();        end
       "multiplier":     begin max_cycles = 40000;  test_multiplier();     end
-      "resets":         begin max_cycles = 40000;  test_resets();         end
+      "resets":         begin max_cycles = 60000;  test_resets();         end
       "registers":      begin max_cycles = 40000;  test_registers();      end
       "oversubscribed": begin max_cycles = 120000; test_oversubscribed(); end
       "rounds":         begin max_cycles = 60000;  test_rounds();         end
       "stage":          begin max_cycles = 60000;  test_stage();          end
       "interval":       begin max_cycles = 30000;  test_interval();       end
-      "round_config":   begin max_cycles = 30000;  test_round_config();   end
-      "tod_reset":      begin max_cycles = 40000;  test_tod_reset();      end
       default:          fail($sformatf("no run named %s", test_name));
     endcase
     finish_run();
