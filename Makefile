@@ -11,6 +11,7 @@ include $(ROOT)/tools/checks.mk
 
 SIGNOFF       ?= signoff
 SIGNOFF_CORES ?= 8
+SIGNOFF_FLAGS ?=
 FAST_CHECKS   ?= lock,design,bench,mutants
 
 .DEFAULT_GOAL := help
@@ -43,11 +44,11 @@ bench:
 signoff: signoff-slice signoff-top
 
 signoff-slice: slice-final
-	$(SIGNOFF) run signoff/sbfd_slice.toml -j $(SIGNOFF_CORES)
+	$(SIGNOFF) run signoff/sbfd_slice.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 	$(ROOT)/scripts/own_checks.sh sbfd_slice
 
 signoff-top: top-final
-	$(SIGNOFF) run signoff/sbfd_top.toml -j $(SIGNOFF_CORES)
+	$(SIGNOFF) run signoff/sbfd_top.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 	$(ROOT)/scripts/own_checks.sh sbfd_top
 
 # ============================================================================
