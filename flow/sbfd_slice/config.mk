@@ -72,7 +72,10 @@ export PRE_CTS_TCL            = $(SLICE_FLOW)/cts_prepare.tcl
 export POST_CTS_TCL           = $(SLICE_FLOW)/cts_finish.tcl
 export CTS_BUF_LIST           = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 export SLICE_SRAM_ADVANCE     = 75
-export HOLD_SLACK_MARGIN      = 10
+# Inputs count their budgets from the register nearest the clock's mean
+# arrival, which routing moves: at 10 ps, scan_in[1] into a late leaf read
+# -0.7 ps of hold at FF at sign-off.
+export HOLD_SLACK_MARGIN      = 15
 
 # ============================================================================
 # Reports
