@@ -9,12 +9,11 @@ synth = "build/sbfd_top/synth/sbfd_top.v"
 def   = "build/sbfd_top/final/sbfd_top.def"
 gds   = "build/sbfd_top/final/sbfd_top.gds"
 
-# Each slice draws the power of its own whole sign-off (run w5, with 3 mW for
-# each SRAM). Left to the default, runs x3 and x5 counted the slices as
-# drawing nothing (21.9 mW for the whole top), where run x2 had counted
-# 82.5 mW for each.
+# Each slice draws the power of its own whole sign-off (run w17, with 3 mW
+# for each SRAM). Left to the default, the slices are counted as drawing
+# nothing (21.9 mW for the whole top in run x3).
 [power]
-macro_mw.sbfd_slice = 82.53
+macro_mw.sbfd_slice = 83.05
 
 [[mode]]
 name = "func"
