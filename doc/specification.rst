@@ -706,7 +706,17 @@ each pair at least 1 um clear of both slices' edges.
 Setup closes at SS (0.63 V, 100 C) with 5% OCV, and hold at SS and FF, with
 22 ps setup and 8 ps hold uncertainty. The SRAMs are clocked about 80 ps ahead
 of the slice's registers, which lengthens the read cycle to about 820 ps
-against the 218 ps access, 4:1 select and 32-bit compare. The port budgets
+against the 218 ps access, 4:1 select and 32-bit compare.
+
+The SRAM's view has the typical corner only. It is timed at SS and FF with
+its typical delays and twice the cells' derate (0.90 and 1.10), which is no
+corner model, so every slack of a path that launches from or is captured by
+an SRAM, and with it the slice's worst setup and hold, is an estimate. Scaled
+as the kit's flops' clock-to-output is from TT (up to 1.58 at SS, down to
+0.67 at FF), the access would leave the slice's SRAM read paths short at SS
+(Release 1.2 runs, section 2). No port of the slice has a path through an
+SRAM, so the top's timing, which reads the slice's views, does not rest on
+the SRAM's view. The port budgets
 outside the block are given in the following table.
 
 ==================== =========================== =================
