@@ -168,3 +168,29 @@ R21  Sections 4.1 and 6.1 of the plan           moderate Each channel's M6 pairs
                                                                                                 strap 0.16 um above slice 1),
                                                                                                 and the router's violations
 ==== ========================================== ======== ====================================== ==============================
+
+5 Review of revision 4, round starts and time after a core reset
+================================================================
+
+The rows of the review of the round start and of the time-of-day crossing
+under a core reset are given in the following table. Both were found in the
+design as built, and the specification's sections 8.1 and 11 change with
+their fixes.
+
+==== ========================================== ======== ====================================== ==============================
+Row  Failing case                               Severity Fix                                    Covered by
+==== ========================================== ======== ====================================== ==============================
+R22  A configuration's enable sets its          serious  A round also starts once the sweep has the last phase of ``rounds``:
+     session's due bit, which held back the              visited every session since the last   an enable every 621 cycles of a
+     round start. Enables every 621 cycles of            start with no due session left         session whose visit has just
+     sessions whose visit has just passed stop           unprobed, and no probe was issued in   passed, every session probed
+     every round after the second, and 60 of             the two cycles before. A               within 912 cycles (fails on
+     64 sessions are never probed or aged                configuration's due bit holds back no  release 1.1, and names session
+     again.                                              round.                                 44 on a start that did not
+                                                                                                wait for probes in flight)
+R23  After a core reset the core copy of the    moderate The core side follows the handshake    the last phase of ``resets``:
+     time loads the sample captured as the               during a core reset without loading,   TIME_LO and TIME_HI read from
+     reset began, 2,957 ns old after a                   so the copy reads 0 until the first    the cycle after 50 core resets,
+     4,000-cycle reset, and TIME_LO and the              sample after the release, within 4     each 0 or a sample at most
+     slices' stamps show it.                             ``tod_clk`` cycles of e1.              18 ns old
+==== ========================================== ======== ====================================== ==============================
