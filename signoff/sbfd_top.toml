@@ -1,6 +1,13 @@
 include = "signoff/sbfd_top.limits.toml"
 design  = "designs/sbfd_top.json"
 
+# The constraint audit searches from each of the top's 6,994 ports in
+# turn, with and without the path exceptions, about 0.27 s a search at
+# the slow corner: over the 60 minutes that a tool gets by default (run
+# x21 was stopped with 4,319 of the second pass's ports done). Twice the
+# time-out leaves room for that.
+patience = 2
+
 # The register clock is the core clock divided by two, edges aligned
 related_clocks = [["core_clk", "axi_clk"]]
 
