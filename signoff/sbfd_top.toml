@@ -1,10 +1,10 @@
 include = "signoff/sbfd_top.limits.toml"
 design  = "designs/sbfd_top.json"
 
-# The constraint audit searches from each of the top's 6,994 ports in
-# turn, with and without the path exceptions, about 0.27 s a search at
-# the slow corner: over the 60 minutes that a tool gets by default (run
-# x21 was stopped with 4,319 of the second pass's ports done). Twice the
+# The constraint audit searches from each of the top's 6,991 ports other
+# than the clocks in turn, without and with the path exceptions: over the
+# 60 minutes that a tool gets by default (run x21 was stopped with 4,319
+# ports of the second pass done; run x22 took 4,607 s). Twice the
 # time-out leaves room for that.
 patience = 2
 
