@@ -134,8 +134,8 @@ in commit 7f36d96.
 report by region; ``make congestion-map`` draws the map
 (``doc/images/sbfd_top_congestion_t40.png`` before,
 ``doc/images/sbfd_top_congestion_t48.png`` after, both written by that
-script; ``doc/images/sbfd_top_congestion.png`` is the map after the second
-pass, section 7).
+script; ``doc/images/sbfd_top_congestion_t53.png`` is the map after the
+second pass, section 7).
 
 On run t40 (release 1.0's layout) the 12,301 tracks over capacity lay in
 three places:
@@ -414,7 +414,7 @@ detailed routing ran beside a second make in the same build folder and is
 not counted; t50 is the second make's global routing.
 
 Overflow of t51 by region (``make congestion-map`` on run t53, whose global
-routes are t51's; its map is ``doc/images/sbfd_top_congestion.png``; tracks
+routes are t51's; its map is ``doc/images/sbfd_top_congestion_t53.png``; tracks
 over, H and V):
 
 ====================================== ====== ======
