@@ -112,4 +112,14 @@ x18 top   run t53, whole              sign-off       +5.0   0        +11.5 n/a  
 x19 top   run t53, whole, recorded    sign-off       +5.0   0        +11.5 n/a      0      n/a      Release 1.1 runs, section 8
 x20 top   run t53, release bars       sign-off       +5.0   0        +11.5 n/a      0      n/a      Release 1.1 runs, section 8
 t54 top   t53, stage clock 30 ps ahd  GDS            +23.4  0        +7.9  45       0      n/a      Release 1.1 runs, section 8
+t55 both  RTL 0d0a5a2, round count    GDS            +34.1  0        +5.2  38       0      n/a      Release 1.2 runs, section 3
+t56 both  clean checkout of fad95e5   GDS            +33.8  0        +7.9  24       0      n/a      Release 1.2 runs, section 3
+w16 slice run t56, whole, recorded    sign-off       +33.6  0        -0.7  n/a      0      n/a      Release 1.2 runs, section 3
+s10 slice t56, hold margin 15 ps      GDS            +28.6  0        +3.8  n/a      0      n/a      Release 1.2 runs, section 3
+s11 slice t56, hold margin 20 ps      GDS            +44.5  0        +5.5  n/a      0      n/a      Release 1.2 runs, section 3
+t57 both  e1144ec, hold margin 15 ps  GDS            +45.6  0        +7.1  15       0      n/a      Release 1.2 runs, section 3
+w17 slice run t57, whole, recorded    sign-off       +28.6  0        +3.8  n/a      0      12,766   Release 1.2 runs, section 3
+x21 top   run t57, audit timed out    sign-off       +46.3  0        +7.1  n/a      0      n/a      Release 1.2 runs, section 3
+x22 top   run t57, patience 2, rec.   sign-off       +46.3  0        +7.1  n/a      0      n/a      Release 1.2 runs, section 3
+v3  both  views of t57, its checkout  hand-off views +46.5  0        +7.1  n/a      n/a    n/a      Release 1.2 runs, section 4
 === ===== =========================== ============== ====== ======== ===== ======== ====== ======== =========================
