@@ -13,17 +13,15 @@ Chip integration takes the block as one hard macro, ``sbfd_top``, which holds
 the band, the link stage and eight placed copies of the hardened slice
 ``sbfd_slice``. The slice's own views are handed off as well, for timing
 across both levels. Every figure below names the run that gave it, as the
-table of runs names it. The top's figures are those of release 1.1, run
-t53 (the clean-checkout build of commit 05155f7) and its sign-off runs x18
-(whole), x19 (recorded) and x20 (release bars), where no other run is
-named; the slice's are those of its release runs w7 and w8, which w12 to
-w15 repeat on the same layout. Run t53 has the floorplan, grid and pins of
-the first cut of release 1.1 (run t48); only its clock tree and repair
-differ. Release 1.1 moves slices 0 to 3, the band,
-the north pins and the header pins of pipes 0 to 3 up by 3.888 um and the
-north edge by 6.21 um against release 1.0 (run t37), and replaces the top's
-M9 supply pins (sections 2 and 3). Figures of the stage's cells and of the
-hand-off views that name run t32 are release 1.0's.
+table of runs names it. The block handed off is release 1.2, run t57 (both
+levels built from RTL in a clean checkout of commit e1144ec), with the
+slice's sign-off w17 and the top's x22. Run t57 has the outline, slice
+origins, pins and M9 grid of release 1.1 (run t53), read from its DEF; its
+RTL, clock tree, repair and routing differ. Release 1.1 moved slices 0 to
+3, the band, the north pins and the header pins of pipes 0 to 3 up by
+3.888 um and the north edge by 6.21 um against release 1.0 (run t37), and
+replaced the top's M9 supply pins (sections 2 and 3). Figures that name
+run t32 or w7 are release 1.0's.
 
 1.1 Link stage
 --------------
@@ -39,8 +37,8 @@ table.
 ============================== =========== ============================= ===
 Cells                          Synthesized Routed                        Run
 ============================== =========== ============================= ===
-link stage                     1,293       1,287, 635 of them scan flops t32
-top's own, band and link stage 21,253      59,620                        t32
+link stage                     1,293       1,290, 635 of them scan flops t57
+top's own, band and link stage 21,189      51,875                        t57
 ============================== =========== ============================= ===
 
 The routed count leaves out fill and tap cells and the slices. The stage
@@ -58,7 +56,7 @@ following table.
 ============== ================= ====== ===== ===
 Level          Size, um          Aspect Place Run
 ============== ================= ====== ===== ===
-``sbfd_top``   247.104 x 855.900 3.46:1 R0    t53
+``sbfd_top``   247.104 x 855.900 3.46:1 R0    t57
 ``sbfd_slice`` 235.000 x 93.690  2.51:1 R0    w7
 ============== ================= ====== ===== ===
 
@@ -74,14 +72,14 @@ link stage lies in the channel between slices 3 and 4, from y = 398.970 um to
 ===== ================ ===
 Slice Origin, um       Run
 ===== ================ ===
-0     (6.048, 716.208) t53
-1     (6.048, 614.448) t53
-2     (6.048, 512.688) t53
-3     (6.048, 410.928) t53
-4     (6.048, 305.280) t53
-5     (6.048, 203.520) t53
-6     (6.048, 101.760) t53
-7     (6.048, 0.000)   t53
+0     (6.048, 716.208) t57
+1     (6.048, 614.448) t57
+2     (6.048, 512.688) t57
+3     (6.048, 410.928) t57
+4     (6.048, 305.280) t57
+5     (6.048, 203.520) t57
+6     (6.048, 101.760) t57
+7     (6.048, 0.000)   t57
 ===== ================ ===
 
 3 Pins
@@ -132,10 +130,10 @@ with M8 straps of 0.48 um.
 ===== === ===== ====== ========= ============================== ===
 Level Net Layer Straps Width, um Place of the first, pitch, um  Run
 ===== === ===== ====== ========= ============================== ===
-top   VDD M9    23     0.96      x 4.597, 10.88, vertical       t53
-top   VDD M9    22     1.6       x 10.885, 10.88, vertical      t53
-top   VSS M9    23     0.96      x 3.093, 10.88, vertical       t53
-top   VSS M9    22     1.6       x 7.685, 10.88, vertical       t53
+top   VDD M9    23     0.96      x 4.597, 10.88, vertical       t57
+top   VDD M9    22     1.6       x 10.885, 10.88, vertical      t57
+top   VSS M9    23     0.96      x 3.093, 10.88, vertical       t57
+top   VSS M9    22     1.6       x 7.685, 10.88, vertical       t57
 slice VDD M6    17     0.288     5.4, horizontal                w7
 slice VSS M6    17     0.288     5.4, horizontal                w7
 ===== === ===== ====== ========= ============================== ===
@@ -153,23 +151,25 @@ more than they show.
 The static drop limit of 3% a rail is shared out between the levels, 0.6% in
 each slice and 2.4% in the top, so the block takes the whole 3% below its M9
 pins, and the chip's drop down to them must be carried in the chip's own
-budget. The measured drops are given in the following table. The slice's is
-the router's analysis with 3 mW for each SRAM and the flow's default
-activity, and its sign-off read 0.26% on each rail (run w7). The top's are
-sign-off's drop check, which takes each slice's 82.53 mW in at one node at
-the middle of its M6 supply pins, and the project's grid solution, which
-spreads it over the slice's supply pins, both with the top's own cells at
-sign-off's power report, on the layout of run t53.
+budget. The measured drops are given in the following table. The slice's
+are its sign-off's drop check and the router's analysis at SS, with 3 mW
+for each SRAM and the flow's default activity. The top's are sign-off's
+drop check, which takes each slice's 83.05 mW in at one node at the middle
+of its M6 supply pins, and the project's grid solution, which spreads it
+over the slice's supply pins, both with the top's own cells at sign-off's
+power report, on the layout of run t57.
 
 ===== === ============ ====== ===== ============================== ========
 Level Net Check        Drop   Limit Worst place                    Run
 ===== === ============ ====== ===== ============================== ========
-top   VDD sign-off     1.238% 2.4%  slice 7's terminal, 8.66 mV    t53, x18
-top   VSS sign-off     1.240% 2.4%  slice 1's terminal, 8.68 mV    t53, x18
-top   VDD own solution 0.348% 2.4%  M5 at (0.71, 581.85) um        t53
-top   VSS own solution 0.382% 2.4%  M5 at (103.12, 852.12) um      t53
-slice VDD router       0.376% 0.6%  M1 at (128.52, 49.41) um       w7
-slice VSS router       0.407% 0.6%  M1 at (124.85, 51.30) um       w7
+top   VDD sign-off     1.246% 2.4%  slice 7's terminal, 8.72 mV    t57, x22
+top   VSS sign-off     1.248% 2.4%  slice 1's terminal, 8.73 mV    t57, x22
+top   VDD own solution 0.275% 2.4%  M5 at (238.31, 830.79) um      t57
+top   VSS own solution 0.330% 2.4%  M5 at (119.32, 850.50) um      t57
+slice VDD sign-off     0.310% 0.6%  2.17 mV at (214.35, 40.23) um  t57, w17
+slice VSS sign-off     0.302% 0.6%  2.12 mV at (141.80, 43.74) um  t57, w17
+slice VDD router       0.45%  0.6%  not reported                   t57
+slice VSS router       0.44%  0.6%  not reported                   t57
 ===== === ============ ====== ===== ============================== ========
 
 The top's grid stacks V6, V7 and V8 at every crossing of an M7 strap and a
@@ -190,9 +190,9 @@ asynchronous to both.
 ============ ===== ===== ========== ================== ===
 Port         Edge  Layer Period     Place, um          Run
 ============ ===== ===== ========== ================== ===
-``core_clk`` west  M4    740.7 ps   (0.042, 403.020)   t53
-``axi_clk``  north M5    1,481.4 ps (4.044, 855.858)   t53
-``tod_clk``  north M5    3,200 ps   (166.476, 855.858) t53
+``core_clk`` west  M4    740.7 ps   (0.042, 403.020)   t57
+``axi_clk``  north M5    1,481.4 ps (4.044, 855.858)   t57
+``tod_clk``  north M5    3,200 ps   (166.476, 855.858) t57
 ============ ===== ===== ========== ================== ===
 
 4.2 Insertion delay
@@ -209,11 +209,17 @@ in their arcs.
 =============================== ===== ===== ===== ============== ===
 Clock, to                       SS    TT    FF    Range at SS    Run
 =============================== ===== ===== ===== ============== ===
-``core_clk``, top's registers   590.0 455.3 379.6 353.3 to 666.2 t32
-``axi_clk``, top's registers    596.0 465.7 390.9 555.8 to 637.9 t32
-``tod_clk``, top's registers    95.8  72.8  59.5  88.3 to 103.5  t32
-``core_clk``, slice pin to regs 197.9 144.5 114.1 122.4 to 223.1 w7
+``core_clk``, top's registers   525.0 405.8 338.2 286.9 to 584.1 t57
+``axi_clk``, top's registers    525.9 409.7 342.7 491.3 to 562.3 t57
+``tod_clk``, top's registers    122.1 90.6  72.7  113.3 to 131.5 t57
+``core_clk``, slice pin to regs 217.5 160.0 127.3 137.5 to 248.6 t57
 =============================== ===== ===== ===== ============== ===
+
+The figures are those of the hand-off timing report of run t57, each
+corner in a session of its own. The lowest ``core_clk`` arrival is a
+slice's clock pin, and the slice's lowest is an SRAM's clock pin, since
+the SRAMs are clocked ahead of the slice's registers (specification,
+section 14).
 
 4.3 Port budgets
 ----------------
@@ -229,19 +235,19 @@ hold at FF.
 ================ ========= ======== ======== ===== ===
 Ports            Direction Limit    Setup    Hold  Run
 ================ ========= ======== ======== ===== ===
-``pk_hdr_in_*``  in        300 ps   +11.9    +11.1 t32
-``pk_hdr_out_*`` out       300 ps   +61.4    +11.5 t32
-``desc_*``       in        370 ps   +21.1    +33.7 t32
-``desc_*``       out       370 ps   +13.6    +73.2 t32
-``s_axi_*``      in        800 ps   +0.2     +17.4 t32
-``s_axi_*``      out       800 ps   +192.6   +77.3 t32
-``tod_time*``    in        1,400 ps +1,598.6 +7.5  t32
+``pk_hdr_in_*``  in        300 ps   +46.5    +19.8 t57
+``pk_hdr_out_*`` out       300 ps   +62.7    +11.1 t57
+``desc_*``       in        370 ps   +51.0    +24.9 t57
+``desc_*``       out       370 ps   +68.5    +68.0 t57
+``s_axi_*``      in        800 ps   +88.7    +14.8 t57
+``s_axi_*``      out       800 ps   +217.8   +69.9 t57
+``tod_time*``    in        1,400 ps +1,593.7 +7.1  t57
 ================ ========= ======== ======== ===== ===
 
-The register port's inputs have no margin left. The flow's final report of
-run t32 read their worst path, ``s_axi_awvalid`` to the register slave's
-state, at -0.2 ps, while sign-off found setup met on the whole top with
-at least 1.7 ps (run y2).
+The figures are those of the hand-off timing report of run t57, on the
+flow's extraction. The least margin is hold on ``tod_time`` (+7.1 ps at FF)
+and on the header outputs (+11.1 ps). Sign-off's own extraction of the same
+layout is given with the top's figures in the README (run x22).
 
 5 Resets
 ========
@@ -284,18 +290,19 @@ returns its data inverted.
 ===== ==================================================================== ====== ========== ===
 Chain Registers                                                            Length Inversions Run
 ===== ==================================================================== ====== ========== ===
-0     slices 0 to 7, then 57 of the link stage and 2,845 of the band core  26,806 27,668     t32
-1     slices 0 to 7, then 232 of the link stage and 2,670 of the band core 26,806 27,324     t32
-2     slices 0 to 7, then 183 of the link stage and 2,719 of the band core 26,806 27,364     t32
-3     slices 0 to 7, then 163 of the link stage and 2,739 of the band core 26,790 27,682     t32
-4     register domain                                                      128    144        t32
-5     time-of-day domain                                                   69     73         t32
+0     slices 0 to 7, then 2,902 of the link stage and the band core        26,830 27,464     t57
+1     slices 0 to 7, then 2,902 of the link stage and the band core        26,830 28,118     t57
+2     slices 0 to 7, then 2,902 of the link stage and the band core        26,830 27,420     t57
+3     slices 0 to 7, then 2,902 of the link stage and the band core        26,806 27,914     t57
+4     register domain                                                      128    130        t57
+5     time-of-day domain                                                   69     69         t57
 ===== ==================================================================== ====== ========== ===
 
-Each slice holds four chains of 2,988, 2,988, 2,988 and 2,986 flops (run
-w7). Six flops, the first stages of the synchronizers, are on no chain. The
-shift of a pattern through all six chains at once passed on the final
-netlists of runs t32 and t37.
+Each slice holds four chains of 2,991, 2,991, 2,991 and 2,988 flops (run
+t57), 11,961 in all. Six flops, the first stages of the synchronizers, are
+on no chain. The shift of a pattern through all six chains at once passed
+on the final netlists of run t57 (the project's own checks after sign-off
+x22).
 
 7 Keep-outs and routing blockages
 =================================
@@ -305,7 +312,7 @@ routes nothing across the block and reaches its signal pins at the die
 edge only. M8 and M9 carry the block's own grid, and the chip joins the M9
 straps from above. The slice's abstract blocks M1 to M6 over its outline,
 which leaves M7 for the top's wires across the slices. The top's abstract
-is that of run t32 and the slice's that of run w7.
+and the slice's are those of run t57.
 
 8 Views
 =======
@@ -315,12 +322,14 @@ databases to ``build/handoff/LEVEL/``, as given in the following table. The
 Liberty views are written one corner to a session, from the mode's
 constraints without ``set_driving_cell``, so that each view holds only its
 own corner's delays and no port driver. The timing reports time each mode
-at SS and FF, one corner a session. The views of release 1.1 were written
-by ``make views`` from run t53 in its clean checkout: the top's timing
-report reads setup +6.9 ps and hold +32.0 ps in the functional mode at SS,
-the worst slew 305.5 ps against 320 ps, and its drop report 0.348% on VDD
-and 0.382% on VSS (Release 1.1 runs, section 8). The views of run t32 and their sizes
-are recorded in Hand-off views of runs t32, t35 and t37.
+at SS and FF, one corner a session. The views of release 1.2 were written
+by ``make views`` from run t57 in its clean checkout (run v3): the top's
+timing report reads setup +46.5 ps and hold +24.4 ps in the functional
+mode at SS, hold +7.1 ps at FF, and the worst slew 307.3 ps against
+320 ps; the top's drop report reads 0.275% on VDD and 0.330% on VSS, and
+the slice's 0.453% and 0.438% (Release 1.2 runs, section 4). The views of
+run t32 and their sizes are recorded in Hand-off views of runs t32, t35 and
+t37.
 
 ======================== ===========================================================
 File                     Contents
@@ -357,21 +366,28 @@ Target                 Builds
 9 Open items
 ============
 
-Both levels are signed off in release 1.1 (the slice's release run w15 and
-the top's x20, SIGNOFF PASS). The items that remain below the
-specification's aims are given in the following table.
+Both levels are signed off in release 1.2 (the slice's whole sign-off
+w17 and the top's x22, SIGNOFF PASS). The items that remain below the specification's aims, or
+rest on an estimate, are given in the following table.
 
 ================================ =================================================== ==========
 Item                             Figure                                              Run
 ================================ =================================================== ==========
-margin of the link stage         the specification's aim of 100 ps of setup slack    t53
+margin of the link stage         the specification's aim of 100 ps of setup slack    t57
                                  on each half of the reach is met from the slices
-                                 into the stage (+164.3 ps) and from the stage
-                                 into the slices (+124.4 ps); band to stage
-                                 +43.0 ps, stage to band +69.3 ps, at SS, flat
-                                 across both levels
-routing room                     global routing reads 31 tracks over capacity, 1     t53
-                                 to 2 at each of 28 gcell edges, in the band's top
-                                 row and at the channel ends beside the strips;
-                                 detailed routing clears them
+                                 into the stage (+207.2 ps) and from the stage
+                                 into the slices (+154.5 ps); band to stage
+                                 +91.0 ps and stage to band +68.0 ps fall short,
+                                 at SS, flat across both levels
+routing room                     global routing reads 15 tracks over capacity on     t57
+                                 14 gcell edges (M4 4, M5 3, M6 6, M7 2), 10 of
+                                 them in the channel between slices 0 and 1 and
+                                 the west strip beside it; detailed routing
+                                 clears them
+SRAM timing                      the SRAM's view is typical only, timed at SS and    t57
+                                 FF with a derate of 0.90 and 1.10; with the
+                                 access scaled by the kit's TT-to-SS ratio of the
+                                 flops (1.58), the slice's SRAM read paths would
+                                 miss by up to 68.9 ps, so the slice's setup and
+                                 hold are estimates
 ================================ =================================================== ==========
