@@ -367,7 +367,7 @@ Target                 Builds
 ============
 
 Both levels are signed off in release 1.2 (the slice's whole sign-off
-w17 and the top's x22, SIGNOFF PASS). The items that remain below the specification's aims, or
+w17 and release run w18, the top's x22 and x23, SIGNOFF PASS). The items that remain below the specification's aims, or
 rest on an estimate, are given in the following table.
 
 ================================ =================================================== ==========

@@ -153,8 +153,8 @@ access scaled by 1.59 the register read missed by 58.3 ps and the
 matcher by 32.8 ps.
 
 
-3 Layouts and sign-off (runs t55 to t57, w16, w17, s10, s11, x21, x22)
-=======================================================================
+3 Layouts and sign-off (runs t55 to t57, w16 to w18, s10, s11, x21 to x23)
+==========================================================================
 
 Run t55 built commit 0d0a5a2 (the first mend) in the working build folder,
 both levels from RTL. The slice's floorplan counted 6,595.0 um2 of cells
@@ -255,6 +255,24 @@ again, in the same checkout at that commit:
      rebuilt, faults, record
    OWN CHECKS PASS sbfd_top (all)                         (after x22, to 06:18)
 
+With x22's figures recorded and committed (commit 0ea4f62), the release
+bars ran in the same checkout, each with its own output folder, one after
+the other:
+
+.. code-block:: text
+
+   signoff run signoff/sbfd_slice.toml -j 6 --release    (w18, 05:33 to 06:12)
+   PASS  record       19 of 19 items passed
+   SIGNOFF PASS sbfd_slice: 29 passed; not applicable: frozen, antenna,
+     rebuilt, levels, faults
+   signoff run signoff/sbfd_top.toml -j 8 --release      (x23, 06:27 to 08:00)
+   PASS  record       21 of 21 items passed
+   SIGNOFF PASS sbfd_top: 30 passed; not applicable: frozen, antenna,
+     rebuilt, faults
+
+w18 ran beside x22's own checks, and the make of run v3 (section 4) beside
+the first minute of x23. In x23 the constraint audit took 4,106 s.
+
 Main figures, against release 1.1's recorded runs:
 
 ============================== ======================= ======================= ===============
@@ -328,3 +346,5 @@ and 0.438% for the slice (the router's analysis at TT, 0.7 V, against its
   a start that waits for probes in flight lets one session wait two passes
   (section 1.1).
 - t57 was built once; whether it repeats to the byte was not run.
+- The SRAM report of section 2 ran on the flow's extraction, not on
+  sign-off's.

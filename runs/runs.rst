@@ -121,5 +121,7 @@ t57 both  e1144ec, hold margin 15 ps  GDS            +45.6  0        +7.1  15   
 w17 slice run t57, whole, recorded    sign-off       +28.6  0        +3.8  n/a      0      12,766   Release 1.2 runs, section 3
 x21 top   run t57, audit timed out    sign-off       +46.3  0        +7.1  n/a      0      n/a      Release 1.2 runs, section 3
 x22 top   run t57, patience 2, rec.   sign-off       +46.3  0        +7.1  n/a      0      n/a      Release 1.2 runs, section 3
+w18 slice run t57, release bars       sign-off       +28.6  0        +3.8  n/a      0      12,766   Release 1.2 runs, section 3
+x23 top   run t57, release bars       sign-off       +46.3  0        +7.1  n/a      0      n/a      Release 1.2 runs, section 3
 v3  both  views of t57, its checkout  hand-off views +46.5  0        +7.1  n/a      n/a    n/a      Release 1.2 runs, section 4
 === ===== =========================== ============== ====== ======== ===== ======== ====== ======== =========================
